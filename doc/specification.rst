@@ -1,0 +1,258 @@
+Foyle-DET specification
+=======================
+
+Foyle-DET detects bursts of a preamble-less spread-ALOHA return link. The
+correlator ahead of it despreads every cell of a grid of 256 delays (half-chip
+steps of a 128-chip code) by 16 frequency bins, once per symbol. Foyle-DET strips
+the BPSK data by squaring, integrates each cell over a window of 8 to 16 symbols,
+finds the local maxima of the window's energy map above a noise floor, removes the
+strongest detections one at a time together with their side lobes, and sends one
+64-bit report per detection to the demodulator, followed by a status word. The
+payload has one instance per beam.
+
+The block is hardened flat as ``foyle_det`` in IHP SG13G2 with eight
+RM_IHPSG13_1P_512x64_c2_bm_bist macros. It closes at 110 MHz (revision ``base``),
+and a timing ECO on the signed-off base database brings it to 115 MHz (revision
+``eco``). Ports, registers and formats are in :doc:`interface`.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Unit
+     - Count
+     - Function
+   * - ``det_ingress``
+     - 1
+     - Registers the west ports, decodes configuration beats, tracks grids and
+       windows, copies the settings at each window's first beat, samples the
+       timestamp at T0
+   * - ``det_square``
+     - 4
+     - Squares one symbol a cycle
+   * - ``det_accum``
+     - 4
+     - Read-modify-write of its accumulate bank
+   * - ``det_energy``
+     - 4
+     - Energy of each cell at the window's last grid
+   * - ``det_map``
+     - 1
+     - Writes the dumped energies into the map banks, sums the noise floor, and
+       arbitrates the map banks between scan and cancellation
+   * - ``det_scan``
+     - 1
+     - 3 x 3 local-maximum search of the whole map
+   * - ``det_cand``
+     - 1
+     - Sorted candidate list of LIST_DEPTH entries, two inserts a cycle
+   * - ``det_cancel``
+     - 1
+     - Picks, subtracts the footprint and re-evaluates the neighbourhood
+   * - ``det_report``
+     - 1
+     - Holds the window's detections and releases them at T0 + 2,048
+   * - ``det_timebase``
+     - 1
+     - Gray-coded count of ``tref_clk``
+   * - ``det_time_sync``
+     - 1
+     - Synchronizes and checks the count in the clk domain
+
+Lane k (k = 0 to 3) takes symbol k of every beat, so it sees delays 4j + k for
+j = 0 to 63, and owns one accumulate bank.
+
+Squaring
+~~~~~~~~
+
+For a symbol I + jQ (10-bit two's complement each), the squaring lane gives
+
+* SI = sat13((I*I - Q*Q) >> 6)
+* SQ = sat13((I*Q) >> 5)
+
+where >> is an arithmetic shift (rounding towards minus infinity) and sat13 clamps
+to -4,096 to 4,095. A BPSK symbol of amplitude A gives A^2 / 64 whatever its data
+bit.
+
+Accumulation
+~~~~~~~~~~~~
+
+Each cell keeps a 16-bit signed sum of SI and one of SQ. At the first grid of a
+window the sum is overwritten with the squared symbol, and at every later grid the
+squared symbol is added with saturation to -32,768 and 32,767. Saturation is
+applied after each addition, so the order of the grids matters.
+
+Accumulate bank k holds the cells of lane k two to a word: the word at address
+c[9:1] holds beat c = 2a in bits 31:0 and beat 2a + 1 in bits 63:32, each with the
+I sum in its low 16 bits. No bank needs clearing after reset, because the first
+grid of every window overwrites each cell before it is read.
+
+Energy and noise floor
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the window's last grid each cell's energy is taken from the sum that includes
+that grid:
+
+* E = min(65,535, (SUMI^2 + SUMQ^2) >> 12)
+
+The noise floor of the window is the mean energy, FLOOR = (sum of the 4,096
+energies) >> 12.
+
+Map address
+~~~~~~~~~~~
+
+The map has two copies, selected by the window number's lowest bit. Map word
+(bin b, column j) holds the energies of delays 4j to 4j + 3 of bin b, delay 4j + k
+in bits 16k + 15 to 16k. It lives in map bank (j + b) mod 4 at address
+{copy, b[3:0], j[5:2]}. Three neighbouring bins of one column are then always in
+three different banks, and a cancellation neighbourhood spreads evenly over the
+four banks.
+
+Local maxima
+~~~~~~~~~~~~
+
+Cells are ordered by scan index 256 b + d. The neighbours of cell (b, d) are the
+cells (b + i, (d + j) mod 256) for i, j in -1, 0, 1, not both 0, where the delay
+axis wraps and a neighbour beyond bin 0 or bin 15 has energy 0. Cell (b, d) with
+energy E passes if
+
+* E is greater than the energy of every neighbour with a lower scan index,
+* E is at least the energy of every neighbour with a higher scan index, and
+* 16 E > FLOOR x THRESHOLD.
+
+A plateau of equal cells, saturated cells included, so passes at exactly one cell,
+the one with the lowest scan index. A window of zeros passes no cell.
+
+Candidate list
+~~~~~~~~~~~~~~
+
+Candidates are ordered by energy, highest first, then by bin, lowest first, then
+by delay, lowest first. The list holds the first LIST_DEPTH candidates in this
+order of all that were inserted and not removed. When an insert finds the list
+full, the last candidate in the order, which may be the new one, is dropped and
+OVERFLOW is set. The outcome does not depend on the order of the inserts.
+
+The scan inserts every cell that passes. CANDIDATES counts them.
+
+Cancellation
+~~~~~~~~~~~~
+
+Cancellation repeats the following iteration while the list is not empty and fewer
+than CAP detections have been made. If it stops at CAP with the list not empty,
+CAP_REACHED is set.
+
+1. The first candidate in the list, with energy P at (b, d), is removed and
+   becomes the next report.
+2. The footprint is subtracted from the map. The picked cell itself is set to 0.
+   Each of the other 14 cells (b + i, (d + j) mod 256), i in -1 to 1 and j in
+   -2 to 2, that lies inside bins 0 to 15 becomes max(0, E - ((P x W) >> 4)),
+   where W is its TEMPLATE weight. If P is 65,535, each of those cells that is at
+   65,535 is set to 0 instead.
+3. Every list entry within bins b - 2 to b + 2 and delays d - 3 to d + 3 (modulo
+   256) is removed.
+4. Every cell within bins b - 2 to b + 2 (inside 0 to 15) and delays d - 3 to d + 3
+   is tested as a local maximum on the updated map, with the window's FLOOR and
+   THRESHOLD, and each that passes is inserted.
+
+TEMPLATE weight n is V[4n + 3:4n] of the TEMPLATE register, for the offsets
+(i, j) in this order: (-1, -2), (-1, -1), (-1, 0), (-1, 1), (-1, 2), (0, -2),
+(0, -1), (0, 1), (0, 2), (1, -2), (1, -1), (1, 0), (1, 1), (1, 2).
+
+The re-evaluated region holds every cell whose neighbourhood touches the
+footprint, so the list afterwards is exactly what a fresh scan of the updated map
+would give, limited to the entries that were never dropped.
+
+Every iteration takes at most 24 cycles. The RTL asserts this bound, and the
+status word reports the longest iteration of the window.
+
+Window timeline
+---------------
+
+T0 is the clock edge that samples the last beat of a window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles after T0
+     - Budget
+   * - Dump drains, FLOOR known
+     - 0 to 20
+     - 20
+   * - Scan, one column of three bins a cycle
+     - 20 to 1,100
+     - 1,080
+   * - Cancellation, at most LIST_DEPTH iterations of at most 24 cycles
+     - 1,100 to 1,870
+     - 768
+   * - Reports wait for release
+     - to 2,047
+     - 178 spare
+   * - First report on the outputs
+     - 2,048
+     -
+
+The next window's last grid starts at least 7 grids after T0, so a window's scan,
+cancellation and reports never overlap the next window's dump.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 9.090 ns (``base``), 8.695 ns (``eco``)
+     - 40 ns
+   * - ``tref_clk``
+     - ``tref_clk``
+     - 61.035 ns, asynchronous to ``clk``
+     - 40 ns
+
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps. The ``eco``
+revision keeps the base limits and tightens the period, so its setup uncertainty
+stays at 0.273 ns. At 115 MHz the block takes 112,305 symbols a second, 0.17%
+below the 112,500 of a 14.4 Mcps carrier; 8.680 ns would close that gap.
+
+The count of ``det_timebase`` crosses into the clk domain bit by bit through
+two-flop synchronizers, bounded in time by one clk period. ``det_time_sync``
+accepts a sample only if it equals the last one or is its Gray successor. A
+time-reference reset lands all bits at once, and they can resolve in different
+cycles, so a stray value can appear for a cycle; the check turns it into an
+invalid timestamp instead of a wrong one.
+
+Each reset is synchronized to its own clock at both edges and used as a
+synchronous reset, so that a core reset in mid-traffic cannot change part of an
+output word between clock edges. Clock gates are open while the reset is active.
+In ``test_mode`` the reset synchronizers are bypassed so that the reset ports
+reach the flip-flops directly.
+
+Every flip-flop is a scan flip-flop. Chains 0 to 7 are in the clk domain and chain 8
+in the ``tref_clk`` domain, so no chain crosses clocks. Clock gates are
+sg13g2_slgcp_1 behind ``det_clock_gate``, with the scan enable on their test
+input.
+
+Sizing
+------
+
+LIST_DEPTH sets the size of ``det_cand`` and ``det_cancel`` and nothing else that
+the ports show, apart from the accepted range of CAP. It is set from the first
+synthesis, within 16 to 32, to come nearest 32,000 cells.
+
+Verification
+------------
+
+``model/foyle_det_model.py`` is the reference model of this page and of
+:doc:`interface`. ``model/gen_cases.py`` writes each test case's stimulus and
+expected output words to ``tests/cases/``. The testbench ``tb/foyle_det_tb.sv``
+replays a case cycle by cycle and compares every output word with the model,
+except the fields that depend on the implementation (TIMESTAMP, checked within its
+range, and CANCEL_CYCLES, checked against 24).
