@@ -1,0 +1,34 @@
+// Time-reference counter
+module det_timebase (
+  input  logic        tref_clk,
+  input  logic        tref_rst_n,
+  input  logic        test_mode,
+  output logic [23:0] count_gray
+);
+
+  logic        tref_rst;
+  logic [23:0] count;
+  logic [23:0] next;
+
+  det_reset_sync u_reset_sync (
+    .clk       (tref_clk),
+    .reset_n   (tref_rst_n),
+    .test_mode (test_mode),
+    .reset     (tref_rst)
+  );
+
+  assign next = count + 1'b1;
+
+  // Count edges and register the Gray code of the new count, so that one output bit
+  // changes per edge
+  always_ff @(posedge tref_clk) begin
+    if (tref_rst) begin
+      count <= '0;
+      count_gray <= '0;
+    end else begin
+      count <= next;
+      count_gray <= next ^ (next >> 1);
+    end
+  end
+
+endmodule
