@@ -310,11 +310,18 @@ domain at T0. If N is the number of ``tref_clk`` rising edges between the releas
 of ``tref_rst_n`` and T0, then N - 4 <= TIMESTAMP <= N (modulo 2^24), provided
 the time reference has been valid for the whole of that time.
 
-The clk domain accepts a new sample of the count only when it equals the previous
-one or is its Gray successor. Any other sample, and a core reset, make the
-timestamp invalid. It becomes valid again after eight successive increments have
-been accepted, which takes about 9 ``tref_clk`` cycles (about 60 clk cycles).
-TS_INVALID is the state at T0.
+The clk domain takes a new sample of the count only when two successive samples
+agree and the value is the accepted one or its Gray successor. Any other sample,
+and a core reset, make the timestamp invalid. It becomes valid again after eight
+successive increments have been accepted. TS_INVALID is the state at T0, with
+these bounds:
+
+* it is 1 at a T0 from 4 ``tref_clk`` periods after ``tref_rst_n`` is asserted
+  to 8 ``tref_clk`` periods after it is released, and at a T0 up to 8
+  ``tref_clk`` periods after ``rst_n`` is released,
+* it is 0 at a T0 that comes more than 16 ``tref_clk`` periods after the release
+  of the last reset of either kind,
+* between these bounds it can take either value.
 
 Resets
 ------

@@ -123,8 +123,9 @@ energy E passes if
 * E is at least the energy of every neighbour with a higher scan index, and
 * 16 E > FLOOR x THRESHOLD.
 
-A plateau of equal cells, saturated cells included, so passes at exactly one cell,
-the one with the lowest scan index. A window of zeros passes no cell.
+A straight run of equal cells along the delay axis, saturated cells included, so
+passes only at its first cell. A run that crosses delay 0 has two first cells
+(delay 0 and its own start), and both can pass. A window of zeros passes no cell.
 
 Candidate list
 ~~~~~~~~~~~~~~
@@ -162,8 +163,11 @@ TEMPLATE weight n is V[4n + 3:4n] of the TEMPLATE register, for the offsets
 (0, -1), (0, 1), (0, 2), (1, -2), (1, -1), (1, 0), (1, 1), (1, 2).
 
 The re-evaluated region holds every cell whose neighbourhood touches the
-footprint, so the list afterwards is exactly what a fresh scan of the updated map
-would give, limited to the entries that were never dropped.
+footprint. A cell of the region that was dropped from a full list earlier enters
+again if it passes. CANDIDATES counts only the cells that passed the scan, while
+OVERFLOW is also set by drops during cancellation. A CAP of 0 with a non-empty
+list sets CAP_REACHED. When P is 65,535, footprint cells below 65,535 get the
+ordinary subtraction.
 
 Every iteration takes at most 24 cycles. The RTL asserts this bound, and the
 status word reports the longest iteration of the window.
