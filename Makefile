@@ -1,0 +1,105 @@
+# Foyle-DET build
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+VARIANT ?= base
+RUN_DIR := build/foyle_det/$(VARIANT)
+RESULTS := $(RUN_DIR)/results
+STAMPS := $(RUN_DIR)/stamps
+SIGNOFF_DIR := build/foyle_det/signoff
+
+# Dependencies of each stage, by content
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS := design.json $(DESIGN_FILES) constraints/foyle_det_flow.sdc flow/config.mk
+FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
+                    flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl
+PLACE_INPUTS := flow/scan.tcl
+CTS_INPUTS := flow/post_cts.tcl
+SETTINGS := CLK_PERIOD=$(CLK_PERIOD) PLACE_DENSITY=$(PLACE_DENSITY) DESIGN_FILES=$(DESIGN_FILES)
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_FILES="$(DESIGN_FILES)" NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT) \
+  WORK_HOME=$(CURDIR)/$(RUN_DIR) \
+  RESULTS_DIR=$(CURDIR)/$(RESULTS) LOG_DIR=$(CURDIR)/$(RUN_DIR)/logs \
+  REPORTS_DIR=$(CURDIR)/$(RUN_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(RUN_DIR)/objects \
+  $(if $(CLK_PERIOD),CLK_PERIOD=$(CLK_PERIOD)) $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
+
+# Write a stage's input hash, touching the stamp only when it changes
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo "$(SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: all synth floorplan place cts route final ci-flow check-floorplan check-floorplan-fault early image clean FORCE
+all: place
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.hash: FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(STAMPS)/place.hash: FORCE
+	$(call stamp,$(PLACE_INPUTS))
+$(STAMPS)/cts.hash: FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+# SRAM views with output capacitance limits in the library's unit
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIBS := $(RUN_DIR)/objects/sram/$(SRAM)_slow_1p08V_125C.lib $(RUN_DIR)/objects/sram/$(SRAM)_fast_1p32V_m55C.lib
+$(RUN_DIR)/objects/sram/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q "max_capacitance : 0.064" $@
+
+# Synthesis
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash $(SRAM_LIBS)
+	rm -f $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	python3 scripts/synth_summary.py $(RUN_DIR)/reports/synth_stat.txt | tee $(RUN_DIR)/reports/synth_summary.txt
+synth: $(RESULTS)/1_synth.odb
+
+# Floorplan, macros, pins, scan flops and power grid
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Global placement, scan stitching, repair and detailed placement
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	RESULTS=$(RESULTS) openroad -exit -no_init -threads $(NUM_CORES) scripts/report_place.tcl > $(RUN_DIR)/reports/place_timing.txt 2>&1 \
+	  || { cat $(RUN_DIR)/reports/place_timing.txt; exit 1; }
+	grep -E "^(Worst|Total|Instances)" $(RUN_DIR)/reports/place_timing.txt
+place: $(RESULTS)/3_place.odb
+
+# Clock tree, routing and final views
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+final: $(RESULTS)/6_final.odb
+
+# Checks of the placed design
+check-floorplan: $(RESULTS)/3_place.odb
+	RESULTS=$(RESULTS) openroad -exit -no_init scripts/check_floorplan.tcl
+check-floorplan-fault: $(RESULTS)/3_place.odb
+	RESULTS=$(RESULTS) scripts/check_floorplan_fault.sh
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/foyle_det.toml --early $(RESULTS)/3_place.odb
+image: $(RESULTS)/3_place.odb
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def" | openroad -exit -no_init
+	klayout -zz -rd def_file=$(RESULTS)/3_place.def -rd png_file=$(RUN_DIR)/reports/3_place.png -r scripts/save_image.py
+
+# Continuous integration, through global placement
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	RESULTS=$(RESULTS) STAGE=3_3_place_gp openroad -exit -no_init -threads $(NUM_CORES) scripts/check_flow.tcl
+
+clean:
+	rm -rf $(RUN_DIR)/results $(RUN_DIR)/logs $(RUN_DIR)/reports $(RUN_DIR)/objects $(STAMPS)
