@@ -14,7 +14,8 @@ SYNTH_INPUTS := design.json $(DESIGN_FILES) constraints/foyle_det_flow.sdc flow/
 FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS := flow/scan.tcl
-CTS_INPUTS := flow/post_cts.tcl
+CTS_INPUTS := flow/route.mk flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS := flow/pre_global_route.tcl flow/fastroute.tcl
 SETTINGS := CLK_PERIOD=$(CLK_PERIOD) PLACE_DENSITY=$(PLACE_DENSITY) DESIGN_FILES=$(DESIGN_FILES)
 
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -32,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final ci-flow check-floorplan check-floorplan-fault early image clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds ci ci-function ci-flow check-floorplan check-floorplan-fault early image clean FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -43,6 +44,8 @@ $(STAMPS)/place.hash: FORCE
 	$(call stamp,$(PLACE_INPUTS))
 $(STAMPS)/cts.hash: FORCE
 	$(call stamp,$(CTS_INPUTS))
+$(STAMPS)/route.hash: FORCE
+	$(call stamp,$(ROUTE_INPUTS))
 
 # SRAM views with output capacitance limits in the library's unit
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -67,24 +70,38 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Global placement, scan stitching, repair and detailed placement
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.hash
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+$(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
+	$(ORFS) do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	RESULTS=$(RESULTS) openroad -exit -no_init -threads $(NUM_CORES) scripts/report_place.tcl > $(RUN_DIR)/reports/place_timing.txt 2>&1 \
 	  || { cat $(RUN_DIR)/reports/place_timing.txt; exit 1; }
 	grep -E "^(Worst|Total|Instances)" $(RUN_DIR)/reports/place_timing.txt
 place: $(RESULTS)/3_place.odb
 
-# Clock tree, routing and final views
+# Clock tree, with the banks hung on their capture flops' leaves and timing repaired after it
+LATE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/route.mk
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.hash
-	$(ORFS) do-cts
+	$(LATE) do-cts
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+
+# Global routing, with repair and antenna diodes
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.hash
+	$(LATE) do-5_1_grt
+	grep -E "GRT-0096|GRT-0018|overflow" $(RUN_DIR)/logs/5_1_grt.log | tail -4
+grt: $(RESULTS)/5_1_grt.odb
+
+# Detailed routing and filler cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 route: $(RESULTS)/5_route.odb
+
+# Final database, report and GDS
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(LATE) do-finish
 final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(LATE) do-gds
+gds: $(RESULTS)/6_final.gds
 
 # Checks of the placed design
 check-floorplan: $(RESULTS)/3_place.odb
@@ -97,9 +114,23 @@ image: $(RESULTS)/3_place.odb
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def" | openroad -exit -no_init
 	klayout -zz -rd def_file=$(RESULTS)/3_place.def -rd png_file=$(RUN_DIR)/reports/3_place.png -r scripts/save_image.py
 
-# Continuous integration, through global placement
-ci-flow: $(RESULTS)/3_3_place_gp.odb
+# Continuous integration, through global placement and legalization
+$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+ci-flow: $(RESULTS)/3_5_place_dp.odb
 	RESULTS=$(RESULTS) STAGE=3_3_place_gp openroad -exit -no_init -threads $(NUM_CORES) scripts/check_flow.tcl
+
+# Testbench, coverage and mutants on the RTL, and the unit test
+ci-function:
+	signoff run signoff/foyle_det.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_function
+	tests/unit/run_time_sync.sh
+
+# Everything that CI runs
+ci: ci-function ci-flow
+	RESULTS=$(RESULTS) DESIGN_FILE=$(RESULTS)/3_5_place_dp.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	signoff run signoff/foyle_det.toml --early $(RESULTS)/3_5_place_dp.odb --out build/signoff/ci_early
+	tests/fourstate/run.sh $(RESULTS)/1_2_yosys.v
+	@echo "ci: 6 passed, 0 failed"
 
 clean:
 	rm -rf $(RUN_DIR)/results $(RUN_DIR)/logs $(RUN_DIR)/reports $(RUN_DIR)/objects $(STAMPS)

@@ -2,7 +2,7 @@ include = "signoff/foyle_det.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/foyle_det/base/results/1_synth.v"
+synth = "build/foyle_det/base/results/1_2_yosys.v"
 odb = "build/foyle_det/base/results/6_final.odb"
 gds = "build/foyle_det/base/results/6_final.gds"
 
@@ -22,3 +22,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after placement"
+
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM view limits its read data outputs to 6.4e-14 pF, a load that no cell input meets; each output drives one capture flop at the macro pins"
