@@ -48,7 +48,8 @@ module det_cancel #(
     DECIDE,
     LOAD,
     PROCESS,
-    SETTLE
+    SETTLE,
+    LAND
   } state_t;
 
   state_t      state;
@@ -162,6 +163,11 @@ module det_cancel #(
               state <= SETTLE;
             end
           end
+        end
+        SETTLE: begin
+          // Wait one more cycle, since the list registers its inserts before merging them
+          iteration_length <= iteration_length + 6'd1;
+          state <= LAND;
         end
         default: begin
           state <= DECIDE;
@@ -464,7 +470,7 @@ module det_cancel #(
 
   // Hold every iteration to its budget
   always_ff @(posedge clk) begin
-    if (!rst && state == SETTLE) begin
+    if (!rst && state == LAND) begin
       assert (iteration_length + 6'd1 <= 6'(CANCEL_BUDGET))
         else $error("det_cancel: iteration of %0d cycles", iteration_length + 6'd1);
     end

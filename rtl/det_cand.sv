@@ -22,6 +22,8 @@ module det_cand #(
   output logic             overflow
 );
 
+  localparam int LEVELS = $clog2(LIST_DEPTH + 1);
+
   typedef struct packed {
     logic [15:0] energy;
     logic [3:0]  bin;
@@ -35,29 +37,34 @@ module det_cand #(
 
   logic [1:0] new_valid;
   entry_t     new_entry [2];
-  logic       insert_any;
-  logic       insert_both;
   logic       first_ahead;
   logic       swap;
+
+  logic       insert_x;
+  logic       insert_y;
   entry_t     entry_x;
   entry_t     entry_y;
-  logic       ahead_first [LIST_DEPTH];
-  logic       ahead_second [LIST_DEPTH];
+
   logic       ahead_x [LIST_DEPTH];
   logic       ahead_y [LIST_DEPTH];
-
-  entry_t     padded_entry [LIST_DEPTH + 4];
-  logic       padded_valid [LIST_DEPTH + 4];
-  logic       padded_ahead_x [LIST_DEPTH + 2];
-  logic       padded_ahead_y [LIST_DEPTH + 2];
+  logic       ahead_x_above [LIST_DEPTH];
+  logic       ahead_y_above [LIST_DEPTH];
+  logic       ahead_y_two_above [LIST_DEPTH];
   logic       in_region [LIST_DEPTH];
+
   logic [LIST_DEPTH:0] hole;
-  logic [LIST_DEPTH:0] after_hole;
+  logic [LIST_DEPTH:0] one_hole [LEVELS + 1];
+  logic [LIST_DEPTH:0] two_holes [LEVELS + 1];
   logic [LIST_DEPTH:0] any_hole;
   logic [LIST_DEPTH:0] second_hole;
-  logic       compact_needed;
+  logic       take_x [LIST_DEPTH];
+  logic       take_above [LIST_DEPTH];
+  logic       take_y [LIST_DEPTH];
+  logic       take_two_above [LIST_DEPTH];
+  logic       take_below [LIST_DEPTH];
+  logic       take_two_below [LIST_DEPTH];
+  logic       move [LIST_DEPTH];
   logic       drop;
-  logic       list_clock;
 
   // Order: higher energy, then lower bin, then lower delay
   function automatic logic [27:0] order_key(entry_t value);
@@ -79,22 +86,35 @@ module det_cand #(
     end
   end
 
-  assign insert_any = |new_valid;
-  assign insert_both = &new_valid;
-
-  // Order the two new entries as x ahead of y
+  // Order the two new entries as x ahead of y and register them
   assign first_ahead = order_key(new_entry[0]) > order_key(new_entry[1]);
-  assign swap = insert_both ? !first_ahead : !new_valid[0];
-  assign entry_x = swap ? new_entry[1] : new_entry[0];
-  assign entry_y = swap ? new_entry[0] : new_entry[1];
+  assign swap = (&new_valid) ? !first_ahead : !new_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      insert_x <= 1'b0;
+      insert_y <= 1'b0;
+    end else begin
+      insert_x <= |new_valid;
+      insert_y <= &new_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_x <= swap ? new_entry[1] : new_entry[0];
+    entry_y <= swap ? new_entry[0] : new_entry[1];
+  end
 
   // Compare every entry with both new ones
   always_comb begin
     for (int i = 0; i < LIST_DEPTH; i++) begin
-      ahead_first[i] = valid[i] && (order_key(entry[i]) > order_key(new_entry[0]));
-      ahead_second[i] = valid[i] && (order_key(entry[i]) > order_key(new_entry[1]));
-      ahead_x[i] = swap ? ahead_second[i] : ahead_first[i];
-      ahead_y[i] = swap ? ahead_first[i] : ahead_second[i];
+      ahead_x[i] = valid[i] && (order_key(entry[i]) > order_key(entry_x));
+      ahead_y[i] = valid[i] && (order_key(entry[i]) > order_key(entry_y));
+    end
+    for (int i = 0; i < LIST_DEPTH; i++) begin
+      ahead_x_above[i] = (i < 1) ? 1'b1 : ahead_x[(i < 1) ? 0 : i - 1];
+      ahead_y_above[i] = (i < 1) ? 1'b1 : ahead_y[(i < 1) ? 0 : i - 1];
+      ahead_y_two_above[i] = (i < 2) ? 1'b1 : ahead_y[(i < 2) ? 0 : i - 2];
     end
   end
 
@@ -109,110 +129,119 @@ module det_cand #(
     end
   end
 
-  // Find the first and second holes from the head, with a tree for each place
+  // Count the holes from the head up to two, with a prefix tree
   always_comb begin
     for (int i = 0; i < LIST_DEPTH; i++) begin
       hole[i] = !valid[i];
     end
     hole[LIST_DEPTH] = 1'b1;
-    for (int i = 0; i <= LIST_DEPTH; i++) begin
-      any_hole[i] = |(hole & (((LIST_DEPTH + 1)'(2) << i) - 1'b1));
+    one_hole[0] = hole;
+    two_holes[0] = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int i = 0; i <= LIST_DEPTH; i++) begin
+        int j;
+        j = ((i >> level) << level) - 1;
+        if (((i >> level) & 1) == 1) begin
+          one_hole[level + 1][i] = one_hole[level][i] | one_hole[level][j];
+          two_holes[level + 1][i] = two_holes[level][i] | two_holes[level][j] | (one_hole[level][i] & one_hole[level][j]);
+        end else begin
+          one_hole[level + 1][i] = one_hole[level][i];
+          two_holes[level + 1][i] = two_holes[level][i];
+        end
+      end
     end
-    after_hole[0] = 1'b0;
-    for (int i = 1; i <= LIST_DEPTH; i++) begin
-      after_hole[i] = hole[i] && any_hole[i - 1];
-    end
-    for (int i = 0; i <= LIST_DEPTH; i++) begin
-      second_hole[i] = |(after_hole & (((LIST_DEPTH + 1)'(2) << i) - 1'b1));
+    any_hole = one_hole[LEVELS];
+    second_hole = two_holes[LEVELS];
+  end
+
+  // Choose the source of each place
+  // Inserts never find a hole in the list. No two candidates touch, so a region holds at most
+  // 12 entries, and compaction closes them two a cycle before the iteration's first insert.
+  always_comb begin
+    for (int i = 0; i < LIST_DEPTH; i++) begin
+      logic above_valid;
+      logic two_above_valid;
+      logic below_valid;
+      logic two_below_valid;
+      logic compact;
+      above_valid = (i >= 1) ? valid[(i >= 1) ? i - 1 : 0] : 1'b0;
+      two_above_valid = (i >= 2) ? valid[(i >= 2) ? i - 2 : 0] : 1'b0;
+      below_valid = (i + 1 < LIST_DEPTH) ? valid[(i + 1 < LIST_DEPTH) ? i + 1 : 0] : 1'b0;
+      two_below_valid = (i + 2 < LIST_DEPTH) ? valid[(i + 2 < LIST_DEPTH) ? i + 2 : 0] : 1'b0;
+      compact = !insert_x && any_hole[i];
+      take_x[i] = insert_x && !ahead_x[i] && ahead_x_above[i];
+      take_above[i] = insert_x && above_valid && !ahead_x_above[i] && (!insert_y || ahead_y_above[i]);
+      take_y[i] = insert_y && !ahead_y_above[i] && ahead_y_two_above[i];
+      take_two_above[i] = insert_y && two_above_valid && !ahead_y_two_above[i];
+      take_below[i] = compact && below_valid && !second_hole[i + 1];
+      take_two_below[i] = compact && two_below_valid && second_hole[i + 1];
+      move[i] = take_x[i] | take_above[i] | take_y[i] | take_two_above[i] | take_below[i] | take_two_below[i];
     end
   end
 
-  // A hole below a valid entry needs closing
-  assign compact_needed = |(hole[LIST_DEPTH - 2:0] & ~hole[LIST_DEPTH - 1:1]);
-
-  // Pad the list by two places at each end, so that position i is at index i + 2
+  // Move the entries
   always_comb begin
-    for (int i = 0; i < LIST_DEPTH + 4; i++) begin
-      padded_entry[i] = '0;
-      padded_valid[i] = 1'b0;
-    end
     for (int i = 0; i < LIST_DEPTH; i++) begin
-      padded_entry[i + 2] = entry[i];
-      padded_valid[i + 2] = valid[i];
-    end
-    padded_ahead_x[0] = 1'b1;
-    padded_ahead_x[1] = 1'b1;
-    padded_ahead_y[0] = 1'b1;
-    padded_ahead_y[1] = 1'b1;
-    for (int i = 0; i < LIST_DEPTH; i++) begin
-      padded_ahead_x[i + 2] = ahead_x[i];
-      padded_ahead_y[i + 2] = ahead_y[i];
+      entry_t above;
+      entry_t two_above;
+      entry_t below;
+      entry_t two_below;
+      above = entry[(i >= 1) ? i - 1 : 0];
+      two_above = entry[(i >= 2) ? i - 2 : 0];
+      below = entry[(i + 1 < LIST_DEPTH) ? i + 1 : 0];
+      two_below = entry[(i + 2 < LIST_DEPTH) ? i + 2 : 0];
+      next_entry[i] = ({28{take_x[i]}} & entry_x) | ({28{take_above[i]}} & above) | ({28{take_y[i]}} & entry_y)
+                    | ({28{take_two_above[i]}} & two_above) | ({28{take_below[i]}} & below)
+                    | ({28{take_two_below[i]}} & two_below);
     end
   end
 
-  // Build the next list
+  // Update the valid flags
   always_comb begin
-    drop = 1'b0;
     for (int i = 0; i < LIST_DEPTH; i++) begin
-      next_entry[i] = entry[i];
-      next_valid[i] = valid[i];
       if (clear) begin
         next_valid[i] = 1'b0;
       end else if (pop) begin
         next_valid[i] = valid[i] && !in_region[i];
-      end else if (compact_needed) begin
-        // Close the first two holes
-        if (any_hole[i]) begin
-          if (!second_hole[i + 1]) begin
-            next_entry[i] = padded_entry[i + 3];
-            next_valid[i] = padded_valid[i + 3];
-          end else begin
-            next_entry[i] = padded_entry[i + 4];
-            next_valid[i] = padded_valid[i + 4];
-          end
-        end
-      end else if (insert_any) begin
-        // Merge x and y into the sorted list
-        if (ahead_x[i]) begin
-          next_entry[i] = entry[i];
-          next_valid[i] = valid[i];
-        end else if (padded_ahead_x[i + 1]) begin
-          next_entry[i] = entry_x;
-          next_valid[i] = 1'b1;
-        end else if (!insert_both || padded_ahead_y[i + 1]) begin
-          next_entry[i] = padded_entry[i + 1];
-          next_valid[i] = padded_valid[i + 1];
-        end else if (padded_ahead_y[i]) begin
-          next_entry[i] = entry_y;
-          next_valid[i] = 1'b1;
-        end else begin
-          next_entry[i] = padded_entry[i];
-          next_valid[i] = padded_valid[i];
-        end
+      end else if (insert_x) begin
+        next_valid[i] = ahead_x[i] | take_x[i] | take_above[i] | take_y[i] | take_two_above[i];
+      end else if (any_hole[i]) begin
+        next_valid[i] = take_below[i] | take_two_below[i];
+      end else begin
+        next_valid[i] = valid[i];
       end
     end
-    if (!clear && !pop && !compact_needed && insert_any) begin
-      drop = insert_both ? valid[LIST_DEPTH - 2] : valid[LIST_DEPTH - 1];
-    end
+    drop = insert_x && (insert_y ? valid[LIST_DEPTH - 2] : valid[LIST_DEPTH - 1]);
   end
 
-  // Clock the list only while it changes
-  det_clock_gate u_list_gate (
-    .clk       (clk),
-    .enable    (rst | clear | pop | compact_needed | insert_any),
-    .scan_en   (scan_en),
-    .gated_clk (list_clock)
-  );
-
-  always_ff @(posedge list_clock) begin
+  // Clock a place only when an entry moves into it
+  always_ff @(posedge clk) begin
     for (int i = 0; i < LIST_DEPTH; i++) begin
       if (rst) begin
         valid[i] <= 1'b0;
       end else begin
         valid[i] <= next_valid[i];
       end
-      entry[i] <= next_entry[i];
     end
+  end
+
+  for (genvar i = 0; i < LIST_DEPTH; i++) begin : g_place
+    logic place_clock;
+
+    det_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (move[i] | rst),
+      .scan_en   (scan_en),
+      .gated_clk (place_clock)
+    );
+
+    entry_t held;
+
+    always_ff @(posedge place_clock) begin
+      held <= next_entry[i];
+    end
+
+    assign entry[i] = held;
   end
 
   always_ff @(posedge clk) begin
