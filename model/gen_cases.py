@@ -2,6 +2,7 @@
 # Foyle-DET test case generator
 
 import argparse
+import functools
 import math
 import os
 import sys
@@ -28,6 +29,8 @@ class Builder:
         self.core_hold = 0
         self.tref_hold = 0
         self.throughput = False
+        self.test_mode = 0
+        self.test_lines = []
 
     @property
     def line(self):
@@ -39,6 +42,7 @@ class Builder:
         self.core_hold = max(0, self.core_hold - 1)
         self.tref_hold = max(0, self.tref_hold - 1)
         self.stim.add(valid, config, first, data, rst_n, tref_rst_n)
+        self.test_lines.append(self.test_mode)
 
     def hold_reset(self, core=0, tref=0):
         self.core_hold = max(self.core_hold, core)
@@ -190,6 +194,50 @@ def cell_scene(rng, window, cells, background=0):
     return grids
 
 
+def exact_sums(target):
+    """Every pair of I and Q sums whose energy is exactly target, largest I first."""
+    low = target << 12
+    high = ((target + 1) << 12) - 1
+    for sum_i in range(math.isqrt(high), 0, -1):
+        sum_q = math.isqrt(max(0, low - sum_i * sum_i - 1)) + 1 if low > sum_i * sum_i else 0
+        if sum_q * sum_q <= high - sum_i * sum_i:
+            yield sum_i, sum_q
+
+
+@functools.lru_cache(maxsize=None)
+def square_table():
+    """One symbol for each squared value, by its (SI, SQ) pair."""
+    values = np.arange(-512, 512)
+    i, q = np.meshgrid(values, values, indexing="ij")
+    square_i = np.clip((i * i - q * q) >> 6, -4096, 4095)
+    square_q = np.clip((i * q) >> 5, -4096, 4095)
+    table = {}
+    for key in zip(square_i.ravel().tolist(), square_q.ravel().tolist(), i.ravel().tolist(), q.ravel().tolist()):
+        table.setdefault(key[:2], key[2:])
+    return table
+
+
+def exact_cell(rng, target, window, table):
+    """Symbols of one cell, one per grid, whose window energy is exactly target."""
+    for sum_i, sum_q in exact_sums(target):
+        for base in range(511, 0, -1):
+            rest = (sum_i - (window - 1) * model.square(base, 0)[0], sum_q)
+            if rest[0] > 4095:
+                break
+            if rest not in table:
+                continue
+            symbols = [(base, 0)] * (window - 1) + [table[rest]]
+            signs = rng.choice([-1, 1], size=window)
+            cell = [(int(sign) * i, int(sign) * q) for sign, (i, q) in zip(signs, symbols)]
+            sums = [0, 0]
+            for g, (i, q) in enumerate(cell):
+                square = model.square(i, q)
+                sums = [model.accumulate(sums[n], square[n], g == 0) for n in range(2)]
+            assert model.energy(*sums) == target
+            return cell
+    raise ValueError(f"no symbols for energy {target}")
+
+
 def zero_scene(window):
     zero = np.zeros((model.BINS, model.DELAYS), dtype=np.int64)
     return [(zero, zero)] * window
@@ -320,6 +368,36 @@ def check_lattice(result, depth, pick, full):
     raise AssertionError(f"no iteration with 12 passers at {pick}")
 
 
+TIE_HIGH = 0x8001
+TIE_LOW = 0x8000
+TIE_PICKS = [(2, 31, 61000), (6, 93, 60000), (10, 154, 59000), (13, 216, 58000)]
+
+
+def tie_cells(b0, d0):
+    """Cells at d0 - 3 and d0 + 3 that pass again after the pick at (b0, d0), each against
+    neighbours one below it (earlier in scan order) or equal to it (later)."""
+    cells = {}
+    for side in (-1, 1):
+        for i, j, value in ((0, 3, TIE_HIGH), (0, 4, TIE_LOW if side < 0 else TIE_HIGH),
+                            (-1, 3, TIE_LOW), (-1, 4, TIE_LOW),
+                            (1, 3, TIE_HIGH), (1, 4, TIE_HIGH)):
+            cells[(b0 + i, (d0 + side * j) % model.DELAYS)] = value
+    return cells
+
+
+def tie_scene(b, window):
+    """Picks at every delay offset within a map word, with near ties at the edges of the
+    re-evaluated region. Energies are exact, so one wrong bit in a stored neighbour
+    changes a comparison."""
+    table = square_table()
+    energies = {}
+    for b0, d0, pick in TIE_PICKS:
+        energies[(b0, d0)] = pick
+        energies.update(tie_cells(b0, d0))
+    cells = {cell: exact_cell(b.rng, value, window, table) for cell, value in energies.items()}
+    return cell_scene(b.rng, window, cells, background=6)
+
+
 def case_dense(b):
     depth = b.list_depth
     b.prologue()
@@ -337,20 +415,36 @@ def case_dense(b):
     # D3: strong noise and a low threshold give hundreds of candidates
     d3 = burst_scene(b.rng, 8, random_bursts(b.rng, 10, 150, 400), 70.0)
 
+    # D4: near ties beside the re-evaluated region, default settings again
+    d3_inserts = {(7, 1000): [("config", model.ADDR_THRESHOLD, model.THRESHOLD_RESET)]}
+    d4 = tie_scene(b, 8)
+
     Traffic(b, d1, inserts=d1_inserts).pull()
     Traffic(b, d2, inserts=d2_inserts).pull()
-    Traffic(b, d3).pull()
+    Traffic(b, d3, inserts=d3_inserts).pull()
+    Traffic(b, d4).pull()
     b.tail()
 
 
 def check_dense(expected, depth):
-    d1, d2, d3 = expected.windows
+    d1, d2, d3, d4 = expected.windows
     check_lattice(d1.result, depth, (7, 120), True)
     check_lattice(d2.result, depth, (2, 1), False)
     for record in (d1, d2, d3):
         assert record.result.cap_reached, "dense window without CAP_REACHED"
     assert d1.result.overflow and d3.result.overflow, "dense window without OVERFLOW"
     assert d3.result.candidates > 2 * depth
+    check_ties(d4.result)
+
+
+def check_ties(result):
+    reports = [(bin_, delay) for delay, bin_, _ in result.reports]
+    for b0, d0, pick in TIE_PICKS:
+        tied = [(b0, (d0 - 3) % model.DELAYS), (b0, (d0 + 3) % model.DELAYS)]
+        assert (b0, d0) in reports, (b0, d0)
+        for cell in tied:
+            assert cell in reports and reports.index(cell) > reports.index((b0, d0)), cell
+    assert len({d0 % 4 for _, d0, _ in TIE_PICKS}) == 4
 
 
 def saturating_cell(first, later, grids, split):
@@ -389,12 +483,67 @@ def case_edges(b):
 
     # E3: three saturated peaks and a cap of 2, one of them re-entered by the first pick
     cells = {(2, 100): full, (4, 103): full, (5, 20): full, (10, 150): 250}
-    Traffic(b, cell_scene(rng, 8, cells, background=3)).pull()
+    e3_inserts = {(7, 1000): [("config", model.ADDR_CAP, b.list_depth), ("config", model.ADDR_THRESHOLD, 0xFF)]}
+    Traffic(b, cell_scene(rng, 8, cells, background=3), inserts=e3_inserts).pull()
+
+    # E4 and E5: cells at the detection limit, with every threshold bit set, then one
+    e4_inserts = {(7, 1000): [("config", model.ADDR_THRESHOLD, 0x10)]}
+    Traffic(b, limit_scene(b, 8, 0xFF), inserts=e4_inserts).pull()
+    Traffic(b, limit_scene(b, 8, 0x10)).pull()
+
+    # E6: 24 peaks of one energy, so their order comes from bin and delay alone
+    Traffic(b, equal_scene(b, 8)).pull()
     b.tail()
 
 
+LIMIT_FLOOR = 1600
+LIMIT_PASS = (3, 40)
+LIMIT_EXACT = (3, 43)
+
+
+def limit_scene(b, window, threshold):
+    """A cell exactly at FLOOR x THRESHOLD / 16, which must fail, and one a unit above it.
+    Every other cell has one exact energy, so the floor and the limit are exact, and no
+    other cell passes while THRESHOLD is at least 0x10."""
+    edge = LIMIT_FLOOR * threshold // 16
+    assert edge * 16 == LIMIT_FLOOR * threshold and threshold >= 0x10
+    others = model.BINS * model.DELAYS - 2
+    background = next(value for value in range(1, 65536)
+                      if (others * value + 2 * edge + 1) >> 12 == LIMIT_FLOOR)
+    table = square_table()
+    symbols = {value: exact_cell(b.rng, value, window, table) for value in (background, edge, edge + 1)}
+    cells = {}
+    for row in range(model.BINS):
+        for delay in range(model.DELAYS):
+            sign = 1 if b.rng.random() < 0.5 else -1
+            cells[(row, delay)] = [(sign * i, sign * q) for i, q in symbols[background]]
+    cells[LIMIT_PASS] = symbols[edge + 1]
+    cells[LIMIT_EXACT] = symbols[edge]
+    return cell_scene(b.rng, window, cells)
+
+
+EQUAL_ENERGY = 30000
+EQUAL_PAIRS = {3: (2, 5, 9, 14), 8: (21, 30, 43, 58), 13: (0, 37, 50, 63)}
+
+
+def equal_cells():
+    """Pairs of equal peaks at delays 4j and 4j + 3, which the scan inserts in one cycle."""
+    return [(bin_, 4 * j + k) for bin_, columns in EQUAL_PAIRS.items() for j in columns for k in (0, 3)]
+
+
+def equal_scene(b, window):
+    cell = exact_cell(b.rng, EQUAL_ENERGY, window, square_table())
+    return cell_scene(b.rng, window, {position: cell for position in equal_cells()}, background=6)
+
+
 def check_edges(expected, depth):
-    e1, e2, e3 = expected.windows
+    e1, e2, e3, e4, e5, e6 = expected.windows
+    reports = [(bin_, delay) for delay, bin_, _ in e6.result.reports]
+    assert reports == sorted(equal_cells())[:depth], reports
+    for record, threshold in ((e4, 0xFF), (e5, 0x10)):
+        reports = [(bin_, delay) for delay, bin_, _ in record.result.reports]
+        assert record.settings.threshold == threshold and record.result.floor == LIMIT_FLOOR
+        assert reports == [LIMIT_PASS] and record.result.candidates == 1, reports
     reports = [(bin_, delay) for delay, bin_, _ in e1.result.reports]
     assert reports.count((9, 99)) == 1 and (9, 100) not in reports and (9, 101) not in reports
     assert (12, 40) in reports and not {(12, 41), (13, 40), (13, 41)} & set(reports)
@@ -543,10 +692,15 @@ def case_tref_reset(b):
     b.hold_reset(tref=model.MIN_TREF_RESET)
     t2.pull()
 
-    # T3: a long time-reference reset early on, valid again at T0
+    # T3: a long time-reference reset early on, valid again at T0. In test mode the reset
+    # ports bypass their synchronizers, and switching it is safe while no reset is active.
     t3 = Traffic(b, scene())
-    t3.pull(count=1500)
+    t3.pull(count=1000)
+    b.test_mode = 1
+    t3.pull(count=500)
     b.hold_reset(tref=300)
+    t3.pull(count=1000)
+    b.test_mode = 0
     t3.pull()
     b.tail()
 
@@ -644,7 +798,8 @@ def write_case(builder, expected, directory):
         handle.write(title)
         handle.write(f"{int(builder.throughput) << 32 | len(stim):022x}\n")
         for line in range(len(stim)):
-            word = (int(line in marks) << 85 | stim.rst_n[line] << 84 | stim.tref_rst_n[line] << 83
+            word = (builder.test_lines[line] << 86 | int(line in marks) << 85
+                    | stim.rst_n[line] << 84 | stim.tref_rst_n[line] << 83
                     | stim.valid[line] << 82 | stim.config[line] << 81 | stim.first[line] << 80
                     | stim.data[line])
             handle.write(f"{word:022x}\n")

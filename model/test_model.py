@@ -68,6 +68,20 @@ def test_zero_map_and_threshold():
     assert model.scan(emap, 10, 0x30) == [(3, 3)]
 
 
+def test_near_ties():
+    emap = empty_map()
+    emap[8][10] = 0x8001
+    emap[7][9:12] = 0x8000
+    emap[8][9] = 0x8000
+    emap[8][11] = 0x8001
+    emap[9][9:12] = 0x8001
+    assert model.scan(emap, 0, 0x30) == [(8, 10)]
+    for cell in ((7, 11), (8, 9), (9, 11), (8, 11)):
+        raised = emap.copy()
+        raised[cell] += 1 << 4
+        assert (8, 10) not in model.scan(raised, 0, 0x30), cell
+
+
 def test_scan_matches_cell_test():
     rng = np.random.default_rng(11)
     for _ in range(4):

@@ -17,6 +17,7 @@ module foyle_det_tb;
   logic in_config = 1'b0;
   logic in_first = 1'b0;
   logic [79:0] in_data = '0;
+  logic test_mode = 1'b0;
   logic out_valid;
   logic out_status;
   logic [63:0] out_data;
@@ -35,7 +36,7 @@ module foyle_det_tb;
     .out_status(out_status),
     .out_data(out_data),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(9'd0),
     .scan_out(scan_out)
   );
@@ -100,6 +101,7 @@ module foyle_det_tb;
   task automatic drive(input int line);
     logic [87:0] word;
     word = stimulus[line + 1];
+    test_mode = word[86];
     rst_n = word[84];
     tref_rst_n = word[83];
     in_valid = word[82];
