@@ -244,6 +244,47 @@ in the ``tref_clk`` domain, so no chain crosses clocks. Clock gates are
 sg13g2_slgcp_1 behind ``det_clock_gate``, with the scan enable on their test
 input.
 
+Floorplan
+---------
+
+The core is a rectangle of about 1.6:1, long from west to east, between the
+correlator and the demodulator. Its area is the synthesized standard-cell area
+times 1.3 (scan flip-flops, clock tree, repair buffers, ties and hold cells) plus
+the 1.20 mm2 of the eight banks, over the utilization target of 53%.
+``flow/outline.tcl`` computes it from the synthesized netlist.
+
+.. code-block:: text
+
+                               north edge
+    +--------+------------------+----+------------------+-------------+
+    |        | ACC0 (R0, pins S)|    | MAP0 (R0, pins S)|             |
+    |  west  |  band A          | c  |  band A          |  east strip |
+    |  strip | ACC1 (MX, pins N)| h  | MAP1 (MX, pins N)|  scan, list,|
+    |        | ACC2 (R0, pins S)| a  | MAP2 (R0, pins S)|  cancel,    |
+    |        |  band B          | n  |  band B          |  report     |
+    |        | ACC3 (MX, pins N)|    | MAP3 (MX, pins N)|             |
+    +--------+------------------+----+------------------+-------------+
+                 south edge: clocks, resets, scan
+
+Each bank is 784.48 um wide and 191.34 um high. The accumulate column (ACC0 to
+ACC3, lanes 0 to 3) and the map column (MAP0 to MAP3, map banks 0 to 3) are
+separated by an 80 um channel that is open to logic and routing. ACC0 and MAP0 sit
+flush with the north edge, ACC3 and MAP3 with the south edge, and the middle pair
+back to back on the core's centre line, so that each band faces two pin edges.
+The west strip takes 32% of the width left over by the two columns and the
+channel, and the east strip, which holds scan, list, cancellation and report,
+takes the rest. Every bank has a 10 um keep-out on its pin edge.
+
+The in_data bits of lanes 0 and 1 enter the west edge at the height of band A and
+those of lanes 2 and 3 at band B. The out_* pins are on the east edge. ``clk``
+enters the south edge at the channel, ``tref_clk`` under the east strip, and
+resets and scan ports along the south edge.
+
+The power grid has Metal1 follow-pin rails, vertical TopMetal1 straps over the
+whole core, which are the block's supply pins, and horizontal Metal5 straps over
+each bank that pick up its Metal4 VDD!, VDDARRAY! and VSS! pins and join the
+TopMetal1 straps. TopMetal2 is left to the chip. Signals use Metal1 to Metal5.
+
 Sizing
 ------
 
