@@ -18,7 +18,8 @@ CTS_INPUTS := flow/route.mk flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/pre_global_route.tcl flow/fastroute.tcl
 SETTINGS := CLK_PERIOD=$(CLK_PERIOD) PLACE_DENSITY=$(PLACE_DENSITY) DESIGN_FILES=$(DESIGN_FILES)
 
-ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Run the flow's stages in order, also under make -j
+ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
   DESIGN_FILES="$(DESIGN_FILES)" NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT) \
   WORK_HOME=$(CURDIR)/$(RUN_DIR) \
