@@ -829,7 +829,7 @@ def summary(expected):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Foyle-DET test cases")
-    parser.add_argument("--list-depth", type=int, default=32, choices=range(16, 33), metavar="16..32")
+    parser.add_argument("--list-depth", type=int, default=16, choices=range(16, 33), metavar="16..32")
     parser.add_argument("--out", default=CASES_DIR)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()

@@ -40,7 +40,10 @@ module det_accum (
   logic [15:0]      odd_q;
   logic             output_odd;
 
-  // Delay the lane control to the squared symbol, four cycles after the ingress registers
+  // Delay the lane control to the squared symbol, four cycles after the ingress registers.
+  // Keep a copy in every lane, because synthesis would otherwise merge the four lanes'
+  // equal registers into one with several hundred loads.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       late_valid <= '0;
@@ -49,6 +52,7 @@ module det_accum (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     late_beat <= {late_beat[1:0], lane_beat};
     late_first <= {late_first[1:0], lane_first};

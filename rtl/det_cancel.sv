@@ -1,6 +1,6 @@
 // Cancellation engine
 module det_cancel #(
-  parameter int LIST_DEPTH = 32
+  parameter int LIST_DEPTH = 16
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -53,7 +53,8 @@ module det_cancel #(
   } state_t;
 
   state_t      state;
-  logic [3:0]  phase;
+  logic [LOAD_PHASES-1:0] load_track;
+  logic        read_active;
   logic [2:0]  step;
   logic [5:0]  picks;
   logic [5:0]  cap;
@@ -63,7 +64,11 @@ module det_cancel #(
 
   logic [17:0] pick_triple;
   logic        pick_saturated;
+  logic [11:0] covered;
+  logic [11:0] center_position;
   logic [1:0]  offset;
+  logic [1:0]  align_offset;
+  logic        write_second;
   logic [5:0]  frame_column;
   logic [1:0]  frame_bank;
   logic        first_footprint_column;
@@ -74,6 +79,7 @@ module det_cancel #(
   logic [63:0] store_next [STORE_ROWS][3];
   logic        store_enable [STORE_ROWS][3];
   logic        store_clock [STORE_ROWS][3];
+  logic        capture [STORE_ROWS][3];
   logic [15:0] top_cell [12];
   logic [15:0] mid_cell [12];
   logic [15:0] bottom_cell [12];
@@ -81,10 +87,18 @@ module det_cancel #(
   logic [15:0] reduced_cell [12];
   logic [63:0] reduced_word [3];
 
-  logic [15:0] product [5];
   logic [15:0] product_next [5];
-  logic [1:0]  product_row;
+  logic [11:0][15:0] subtrahend;
+  logic [11:0][15:0] subtrahend_next;
+  logic [2:0][4:0][3:0] weight_start;
+  logic [2:0][4:0][3:0] weight_queue;
+  logic        weight_clock;
   logic        product_load;
+  logic [1:0]       write_enable_next;
+  logic [1:0][1:0]  write_bank_next;
+  logic [1:0][7:0]  write_address_next;
+  logic [1:0][63:0] write_data_next;
+  logic        subtrahend_clock;
 
   logic        footprint_row;
   logic        center_row;
@@ -101,9 +115,20 @@ module det_cancel #(
   logic [3:0]  second_position;
   logic        first_found;
   logic        second_found;
+  logic [15:0] first_energy;
+  logic [15:0] second_energy;
   logic        stall;
   logic [4:0]  center_bin;
   logic        center_in_range;
+
+  logic        reset;
+
+  // Copy the core reset locally. The unit shows nothing at the ports until a window
+  // completes, so the cycle of delay is not visible, and the copy keeps the core reset's
+  // large fanout out of the unit's paths.
+  always_ff @(posedge clk) begin
+    reset <= rst;
+  end
 
   // Read cycle of the word at frame row r and word q, which comes on lane (r + q) mod 4
   function automatic int read_cycle(int r, int q);
@@ -118,9 +143,8 @@ module det_cancel #(
   assign advance = (state == PROCESS) && !stall;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       state <= IDLE;
-      phase <= '0;
       step <= '0;
       picks <= '0;
       cap_reached <= 1'b0;
@@ -139,7 +163,6 @@ module det_cancel #(
         DECIDE: begin
           if (start_pick) begin
             state <= LOAD;
-            phase <= 4'd1;
             picks <= picks + 6'd1;
             iteration_length <= 6'd1;
           end else begin
@@ -149,8 +172,7 @@ module det_cancel #(
         end
         LOAD: begin
           iteration_length <= iteration_length + 6'd1;
-          phase <= phase + 4'd1;
-          if (phase == 4'(LOAD_PHASES)) begin
+          if (load_track[LOAD_PHASES-1]) begin
             state <= PROCESS;
             step <= '0;
           end
@@ -179,6 +201,19 @@ module det_cancel #(
     end
   end
 
+  // Track the load cycles one-hot, bit k in load cycle k + 1. The read requests and frame
+  // loads come from these registers, because a decoded phase would fan out to hundreds of
+  // selects.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_track <= '0;
+    end else begin
+      load_track <= {load_track[LOAD_PHASES-2:0], start_pick};
+    end
+  end
+
+  assign read_active = |load_track[5:0];
+
   // Hold the pick and its frame
   always_ff @(posedge clk) begin
     if (start_pick) begin
@@ -189,15 +224,30 @@ module det_cancel #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       pick_valid <= 1'b0;
     end else begin
       pick_valid <= start_pick;
     end
   end
 
-  assign pop = (state == LOAD) && (phase == 4'd1);
-  assign pick_saturated = (pick_energy == 16'hFFFF);
+  // Keep separate copies of the offset for the row alignment and the write select, which
+  // would otherwise share one register with over 300 loads
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (start_pick) begin
+      align_offset <= head_delay[1:0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (start_pick) begin
+      write_second <= head_delay[1];
+    end
+  end
+
+  assign pop = load_track[0];
   assign offset = pick_delay[1:0];
   assign frame_column = pick_delay[7:2] - 6'd1;
   assign frame_bank = pick_delay[3:2] + pick_bin[1:0];
@@ -205,9 +255,15 @@ module det_cancel #(
   assign zero_at_four = (frame_column == 6'd63);
   assign zero_at_eight = (frame_column == 6'd62);
 
+  // Precompute the pick's multiples and footprint positions
   always_ff @(posedge clk) begin
     if (pick_valid) begin
       pick_triple <= 18'(pick_energy) + {1'b0, pick_energy, 1'b0};
+      pick_saturated <= (pick_energy == 16'hFFFF);
+      for (int p = 0; p < 12; p++) begin
+        covered[p] <= (p >= 2 + int'(offset)) && (p <= 6 + int'(offset));
+        center_position[p] <= (p == 4 + int'(offset));
+      end
     end
   end
 
@@ -221,7 +277,7 @@ module det_cancel #(
         logic [5:0] word_column;
         row_bin = {1'b0, pick_bin} + 5'(r) - 5'd3;
         word_column = frame_column + 6'(q);
-        if (state == LOAD && phase == 4'(read_cycle(r, q) + 1)) begin
+        if (load_track[read_cycle(r, q)]) begin
           read_enable[(r + q) % 4] = (row_bin <= 5'd15);
           read_address[(r + q) % 4] = {row_bin[3:0], word_column[5:2]};
         end
@@ -229,22 +285,43 @@ module det_cancel #(
     end
   end
 
-  assign read_rotation = frame_bank;
+  assign read_rotation = read_active ? frame_bank : 2'd0;
+
+  // Queue the template rows at each decision, rows b - 1 to b + 1 and then zeros. The
+  // queue shifts with every row load, so the weights come straight from registers.
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      weight_start[0][j] = win_template[4 * j +: 4];
+      weight_start[1][j] = (j == 2) ? 4'd0 : win_template[4 * ((j < 2) ? 5 + j : 4 + j) +: 4];
+      weight_start[2][j] = win_template[4 * (9 + j) +: 4];
+    end
+  end
+
+  det_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    ((state == DECIDE) | product_load | reset),
+    .scan_en   (scan_en),
+    .gated_clk (weight_clock)
+  );
+
+  always_ff @(posedge weight_clock) begin
+    if (state == DECIDE) begin
+      weight_queue <= weight_start;
+    end else begin
+      weight_queue[0] <= weight_queue[1];
+      weight_queue[1] <= weight_queue[2];
+      weight_queue[2] <= '0;
+    end
+  end
 
   // Compute the scaled weights of one footprint row, (P x W) >> 4
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      int          weight_index;
       logic [3:0]  weight;
       logic [17:0] high_part;
       logic [17:0] low_part;
       logic [19:0] scaled;
-      case (product_row)
-        2'd0: weight_index = j;
-        2'd1: weight_index = (j < 2) ? 5 + j : 4 + j;
-        default: weight_index = 9 + j;
-      endcase
-      weight = win_template[4 * weight_index +: 4];
+      weight = weight_queue[0][j];
       case (weight[3:2])
         2'd0: high_part = '0;
         2'd1: high_part = 18'(pick_energy);
@@ -258,27 +335,33 @@ module det_cancel #(
         default: low_part = pick_triple;
       endcase
       scaled = {high_part, 2'b00} + 20'(low_part);
-      product_next[j] = (product_row == 2'd3 || (product_row == 2'd1 && j == 2)) ? 16'd0 : scaled[19:4];
+      product_next[j] = scaled[19:4];
     end
   end
 
-  // Load row -1 after the reads, then each next row as the frame shifts
-  assign product_load = (state == LOAD && phase == 4'(LOAD_PHASES)) || advance;
+  // Load row b - 1 after the reads, then each next row as the frame shifts
+  assign product_load = load_track[LOAD_PHASES-1] || advance;
 
-  always_ff @(posedge clk) begin
-    if (state == LOAD && phase == 4'(LOAD_PHASES)) begin
-      product_row <= 2'd1;
-    end else if (advance && product_row != 2'd3) begin
-      product_row <= product_row + 2'd1;
-    end else if (state == DECIDE) begin
-      product_row <= 2'd0;
+  // Align the row to the frame positions before it is registered, which keeps the offset
+  // select out of the subtract
+  always_comb begin
+    for (int p = 0; p < 12; p++) begin
+      int index;
+      index = p - 2 - int'(align_offset);
+      subtrahend_next[p] = (index >= 0 && index <= 4) ? product_next[index] : 16'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_load) begin
-      product <= product_next;
-    end
+  // Gate the row's clock, so that the stall decision drives one enable instead of 128
+  det_clock_gate u_subtrahend_gate (
+    .clk       (clk),
+    .enable    (product_load | reset),
+    .scan_en   (scan_en),
+    .gated_clk (subtrahend_clock)
+  );
+
+  always_ff @(posedge subtrahend_clock) begin
+    subtrahend <= subtrahend_next;
   end
 
   // Subtract the footprint from frame row 3 on its way to row 2
@@ -287,13 +370,11 @@ module det_cancel #(
 
   always_comb begin
     for (int p = 0; p < 12; p++) begin
-      int index;
       logic [16:0] difference;
       source_cell[p] = store[3][p / 4][16 * (p % 4) +: 16];
-      index = p - 2 - int'(offset);
-      difference = {1'b0, source_cell[p]} - {1'b0, ((index >= 0 && index <= 4) ? product[index] : 16'd0)};
-      if (footprint_row && index >= 0 && index <= 4) begin
-        if (center_row && index == 2) begin
+      difference = {1'b0, source_cell[p]} - {1'b0, subtrahend[p]};
+      if (footprint_row && covered[p]) begin
+        if (center_row && center_position[p]) begin
           reduced_cell[p] = '0;
         end else if (pick_saturated && source_cell[p] == 16'hFFFF) begin
           reduced_cell[p] = '0;
@@ -316,7 +397,7 @@ module det_cancel #(
     for (int row = 0; row < STORE_ROWS; row++) begin
       for (int q = 0; q < 3; q++) begin
         logic loading;
-        loading = (row >= 1) && (state == LOAD) && (phase == 4'(read_cycle((row >= 1) ? row - 1 : 0, q) + 3));
+        loading = capture[row][q];
         store_enable[row][q] = loading || (advance && row < STORE_ROWS - 1);
         if (loading) begin
           store_next[row][q] = read_data[(row + 3 + q) % 4];
@@ -335,12 +416,31 @@ module det_cancel #(
     for (genvar q = 0; q < 3; q++) begin : g_word
       det_clock_gate u_gate (
         .clk       (clk),
-        .enable    (store_enable[row][q] | rst),
+        .enable    (store_enable[row][q] | reset),
         .scan_en   (scan_en),
         .gated_clk (store_clock[row][q])
       );
 
       logic [63:0] word;
+
+      // Flag the load of this word in its own register. The keep attribute stops synthesis
+      // from merging the copies, which would drive over 500 selects from one register.
+      if (row == 0) begin : g_top
+        assign capture[row][q] = 1'b0;
+      end else begin : g_load
+        logic flag;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (reset) begin
+            flag <= 1'b0;
+          end else begin
+            flag <= load_track[read_cycle(row - 1, q) + 1];
+          end
+        end
+
+        assign capture[row][q] = flag;
+      end
 
       always_ff @(posedge store_clock[row][q]) begin
         word <= store_next[row][q];
@@ -350,7 +450,8 @@ module det_cancel #(
     end
   end
 
-  // Write back the two footprint words of frame row 2, rows b - 1 to b + 1 in turn
+  // Write back the two footprint words of frame row 2, rows b - 1 to b + 1 in turn. The
+  // request is registered, since its bank select fans out to every macro input.
   always_comb begin
     logic [4:0] row_bin;
     logic [5:0] first_column;
@@ -358,16 +459,30 @@ module det_cancel #(
     row_bin = {1'b0, pick_bin} + 5'(step) - 5'd2;
     first_column = frame_column + 6'(first_footprint_column);
     second_column = first_column + 6'd1;
-    write_enable = '0;
+    write_enable_next = '0;
     if (state == PROCESS && step >= 3'd1 && step <= 3'd3 && row_bin <= 5'd15) begin
-      write_enable = 2'b11;
+      write_enable_next = 2'b11;
     end
-    write_bank[0] = frame_bank + 2'(step) + 2'd1 + 2'(first_footprint_column);
-    write_bank[1] = write_bank[0] + 2'd1;
-    write_address[0] = {row_bin[3:0], first_column[5:2]};
-    write_address[1] = {row_bin[3:0], second_column[5:2]};
-    write_data[0] = first_footprint_column ? store[2][1] : store[2][0];
-    write_data[1] = first_footprint_column ? store[2][2] : store[2][1];
+    write_bank_next[0] = frame_bank + 2'(step) + 2'd1 + 2'(first_footprint_column);
+    write_bank_next[1] = write_bank_next[0] + 2'd1;
+    write_address_next[0] = {row_bin[3:0], first_column[5:2]};
+    write_address_next[1] = {row_bin[3:0], second_column[5:2]};
+    write_data_next[0] = write_second ? store[2][1] : store[2][0];
+    write_data_next[1] = write_second ? store[2][2] : store[2][1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_enable <= '0;
+    end else begin
+      write_enable <= write_enable_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_bank <= write_bank_next;
+    write_address <= write_address_next;
+    write_data <= write_data_next;
   end
 
   // Re-evaluate frame row 1 (bin b - 3 + step) on the updated map
@@ -409,7 +524,7 @@ module det_cancel #(
 
   // Register the passers; the row moves up to frame row 0 as they are inserted
   always_ff @(posedge clk) begin
-    if (rst || state == DECIDE) begin
+    if (reset || state == DECIDE) begin
       passed <= '0;
     end else if (advance) begin
       passed <= pass;
@@ -444,7 +559,7 @@ module det_cancel #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !stall) begin
+    if (reset || !stall) begin
       emitted <= '0;
     end else begin
       emitted <= emitted | first_pick | second_pick;
@@ -452,25 +567,36 @@ module det_cancel #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       insert_valid <= '0;
     end else begin
       insert_valid <= {second_found, first_found};
     end
   end
 
+  // Select the energies with the one-hot picks, which keeps the encoded positions off the
+  // 16-bit selects
+  always_comb begin
+    first_energy = '0;
+    second_energy = '0;
+    for (int p = 1; p < 11; p++) begin
+      first_energy = first_energy | ({16{first_pick[p]}} & top_cell[p]);
+      second_energy = second_energy | ({16{second_pick[p]}} & top_cell[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     insert_delay[0] <= {frame_column, 2'b00} + 8'(first_position);
     insert_bin[0] <= passed_bin;
-    insert_energy[0] <= top_cell[first_position];
+    insert_energy[0] <= first_energy;
     insert_delay[1] <= {frame_column, 2'b00} + 8'(second_position);
     insert_bin[1] <= passed_bin;
-    insert_energy[1] <= top_cell[second_position];
+    insert_energy[1] <= second_energy;
   end
 
   // Hold every iteration to its budget
   always_ff @(posedge clk) begin
-    if (!rst && state == LAND) begin
+    if (!reset && state == LAND) begin
       assert (iteration_length + 6'd1 <= 6'(CANCEL_BUDGET))
         else $error("det_cancel: iteration of %0d cycles", iteration_length + 6'd1);
     end

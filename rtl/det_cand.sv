@@ -1,6 +1,6 @@
 // Candidate list
 module det_cand #(
-  parameter int LIST_DEPTH = 32
+  parameter int LIST_DEPTH = 16
 ) (
   input  logic             clk,
   input  logic             rst,

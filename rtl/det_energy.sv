@@ -12,22 +12,42 @@ module det_energy (
   logic               product_clk;
   logic signed [7:0]  high_i;
   logic signed [7:0]  high_q;
-  logic signed [8:0]  low_i;
-  logic signed [8:0]  low_q;
-  logic [15:0]        high_square_i;
-  logic [15:0]        high_square_q;
-  logic signed [16:0] cross_i;
-  logic signed [16:0] cross_q;
-  logic [15:0]        low_square_i;
-  logic [15:0]        low_square_q;
+  logic signed [3:0]  high_top_i;
+  logic signed [3:0]  high_top_q;
+  logic signed [4:0]  high_bottom_i;
+  logic signed [4:0]  high_bottom_q;
+  logic signed [4:0]  low_top_i;
+  logic signed [4:0]  low_top_q;
+  logic signed [4:0]  low_bottom_i;
+  logic signed [4:0]  low_bottom_q;
+  logic signed [11:0] high_high_top_i;
+  logic signed [11:0] high_high_top_q;
+  logic signed [11:0] high_high_bottom_i;
+  logic signed [11:0] high_high_bottom_q;
+  logic signed [11:0] high_low_top_i;
+  logic signed [11:0] high_low_top_q;
+  logic signed [11:0] high_low_bottom_i;
+  logic signed [11:0] high_low_bottom_q;
+  logic [11:0]        low_low_top_i;
+  logic [11:0]        low_low_top_q;
+  logic [11:0]        low_low_bottom_i;
+  logic [11:0]        low_low_bottom_q;
+  logic [31:0]        square_i;
+  logic [31:0]        square_q;
   logic [31:0]        total;
 
-  // Split each sum into a signed high byte and an unsigned low byte
+  // Split each sum into a signed high byte and an unsigned low byte, and each byte into nibbles
   always_comb begin
     high_i = sum_i[15:8];
     high_q = sum_q[15:8];
-    low_i = {1'b0, sum_i[7:0]};
-    low_q = {1'b0, sum_q[7:0]};
+    high_top_i = sum_i[15:12];
+    high_top_q = sum_q[15:12];
+    high_bottom_i = {1'b0, sum_i[11:8]};
+    high_bottom_q = {1'b0, sum_q[11:8]};
+    low_top_i = {1'b0, sum_i[7:4]};
+    low_top_q = {1'b0, sum_q[7:4]};
+    low_bottom_i = {1'b0, sum_i[3:0]};
+    low_bottom_q = {1'b0, sum_q[3:0]};
   end
 
   // Load the partial products only for cells of a window's last grid
@@ -38,37 +58,57 @@ module det_energy (
     .gated_clk (product_clk)
   );
 
-  // Multiply the bytes, first stage
+  // Multiply bytes by nibbles, first stage. Byte by byte products took more than a cycle.
   always_ff @(posedge product_clk) begin
     if (rst) begin
-      high_square_i <= '0;
-      high_square_q <= '0;
-      cross_i <= '0;
-      cross_q <= '0;
-      low_square_i <= '0;
-      low_square_q <= '0;
+      high_high_top_i <= '0;
+      high_high_top_q <= '0;
+      high_high_bottom_i <= '0;
+      high_high_bottom_q <= '0;
+      high_low_top_i <= '0;
+      high_low_top_q <= '0;
+      high_low_bottom_i <= '0;
+      high_low_bottom_q <= '0;
+      low_low_top_i <= '0;
+      low_low_top_q <= '0;
+      low_low_bottom_i <= '0;
+      low_low_bottom_q <= '0;
     end else begin
-      high_square_i <= high_i * high_i;
-      high_square_q <= high_q * high_q;
-      cross_i <= high_i * low_i;
-      cross_q <= high_q * low_q;
-      low_square_i <= sum_i[7:0] * sum_i[7:0];
-      low_square_q <= sum_q[7:0] * sum_q[7:0];
+      high_high_top_i <= high_i * high_top_i;
+      high_high_top_q <= high_q * high_top_q;
+      high_high_bottom_i <= high_i * high_bottom_i;
+      high_high_bottom_q <= high_q * high_bottom_q;
+      high_low_top_i <= high_i * low_top_i;
+      high_low_top_q <= high_q * low_top_q;
+      high_low_bottom_i <= high_i * low_bottom_i;
+      high_low_bottom_q <= high_q * low_bottom_q;
+      low_low_top_i <= sum_i[7:0] * sum_i[7:4];
+      low_low_top_q <= sum_q[7:0] * sum_q[7:4];
+      low_low_bottom_i <= sum_i[7:0] * sum_i[3:0];
+      low_low_bottom_q <= sum_q[7:0] * sum_q[3:0];
     end
   end
 
-  // Add the partial products of both squares, second stage. The sum is at most 2^31,
-  // so the 32-bit wrap of the signed cross terms is exact.
+  // Add the partial products of each square, second stage. A square is below 2^31, so the
+  // 32-bit wrap of the signed terms is exact.
   always_ff @(posedge clk) begin
-    total <= {high_square_i, 16'd0}
-           + {{6{cross_i[16]}}, cross_i, 9'd0}
-           + {16'd0, low_square_i}
-           + {high_square_q, 16'd0}
-           + {{6{cross_q[16]}}, cross_q, 9'd0}
-           + {16'd0, low_square_q};
+    square_i <= {high_high_top_i, 20'd0}
+              + {{4{high_high_bottom_i[11]}}, high_high_bottom_i, 16'd0}
+              + {{7{high_low_top_i[11]}}, high_low_top_i, 13'd0}
+              + {{11{high_low_bottom_i[11]}}, high_low_bottom_i, 9'd0}
+              + {16'd0, low_low_top_i, 4'd0}
+              + {20'd0, low_low_bottom_i};
+    square_q <= {high_high_top_q, 20'd0}
+              + {{4{high_high_bottom_q[11]}}, high_high_bottom_q, 16'd0}
+              + {{7{high_low_top_q[11]}}, high_low_top_q, 13'd0}
+              + {{11{high_low_bottom_q[11]}}, high_low_bottom_q, 9'd0}
+              + {16'd0, low_low_top_q, 4'd0}
+              + {20'd0, low_low_bottom_q};
   end
 
-  // Scale and saturate
+  // Add both squares, then scale and saturate
+  assign total = square_i + square_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       energy <= '0;

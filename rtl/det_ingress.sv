@@ -1,6 +1,6 @@
 // Ingress and window tracking
 module det_ingress #(
-  parameter int LIST_DEPTH = 32
+  parameter int LIST_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst,

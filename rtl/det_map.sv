@@ -33,6 +33,8 @@ module det_map (
   logic [1:0]  dump_bank;
   logic [8:0]  dump_address;
   logic [17:0] word_sum;
+  logic        sum_pending;
+  logic        sum_restart;
   logic [27:0] energy_sum;
   logic        process_copy;
 
@@ -40,9 +42,8 @@ module det_map (
   logic [3:0][7:0]  read_address;
   logic [1:0]       read_rotation;
   logic [3:0]       lane_enable_issued;
-  logic [3:0]       lane_enable_returned;
   logic [1:0]       rotation_issued;
-  logic [1:0]       rotation_returned;
+  logic [3:0][3:0]  lane_select;
 
   logic        port_a_valid;
   logic [1:0]  port_a_bank;
@@ -60,9 +61,18 @@ module det_map (
   logic [3:0][63:0] bank_read_data;
   logic [3:0][63:0] bank_capture;
 
+  logic        reset;
+
+  // Copy the core reset locally. The unit shows nothing at the ports until a window
+  // completes, so the cycle of delay is not visible, and the copy keeps the core reset's
+  // large fanout out of the unit's paths.
+  always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
   // Register the dump word at the boundary
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       dump_pending <= 1'b0;
     end else begin
       dump_pending <= dump_valid;
@@ -83,12 +93,26 @@ module det_map (
   assign dump_bank = dump_map_column[1:0] + dump_map_bin[1:0];
   assign dump_address = {dump_map_copy, dump_map_bin, dump_map_column[5:2]};
 
-  // Sum the window's energies for the noise floor
-  assign word_sum = 18'(dump_energy[15:0]) + 18'(dump_energy[31:16]) + 18'(dump_energy[47:32]) + 18'(dump_energy[63:48]);
+  // Sum the window's energies for the noise floor. The word sum is registered ahead of the
+  // 28-bit accumulate to keep both adds out of one cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_pending <= 1'b0;
+    end else begin
+      sum_pending <= dump_pending;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (dump_pending) begin
-      if (dump_restart) begin
+      sum_restart <= dump_restart;
+      word_sum <= 18'(dump_energy[15:0]) + 18'(dump_energy[31:16]) + 18'(dump_energy[47:32]) + 18'(dump_energy[63:48]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_pending) begin
+      if (sum_restart) begin
         energy_sum <= 28'(word_sum);
       end else begin
         energy_sum <= energy_sum + 28'(word_sum);
@@ -102,24 +126,19 @@ module det_map (
   assign process_copy = win_number[0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       map_done <= 1'b0;
     end else begin
       map_done <= win_done;
     end
   end
 
-  // Select the reader; scan and cancellation never read in the same cycle
+  // Merge the readers. Scan and cancellation never read in the same cycle, and each drives
+  // zeros while it is idle, so an OR replaces a select that would fan out to every bank.
   always_comb begin
-    if (|cancel_read_enable) begin
-      read_enable = cancel_read_enable;
-      read_address = cancel_read_address;
-      read_rotation = cancel_read_rotation;
-    end else begin
-      read_enable = scan_read_enable;
-      read_address = scan_read_address;
-      read_rotation = scan_read_rotation;
-    end
+    read_enable = cancel_read_enable | scan_read_enable;
+    read_address = cancel_read_address | scan_read_address;
+    read_rotation = cancel_read_rotation | scan_read_rotation;
   end
 
   // Merge the dump into write port A; dumps never meet cancellation writes
@@ -198,26 +217,38 @@ module det_map (
 
   // Track each read's lanes to its return
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       lane_enable_issued <= '0;
-      lane_enable_returned <= '0;
     end else begin
       lane_enable_issued <= read_enable;
-      lane_enable_returned <= lane_enable_issued;
     end
   end
 
   always_ff @(posedge clk) begin
     rotation_issued <= read_rotation;
-    rotation_returned <= rotation_issued;
+  end
+
+  // Decode the returning bank of each lane into registered selects, so that no single
+  // register drives the 256 data selects
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_select <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          lane_select[lane][bank] <= lane_enable_issued[lane] && (2'(bank) == rotation_issued + 2'(lane));
+        end
+      end
+    end
   end
 
   // Rotate banks back to lanes; a lane that was not read returns zeros
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [1:0] bank;
-      bank = rotation_returned + 2'(lane);
-      read_data[lane] = lane_enable_returned[lane] ? bank_capture[bank] : '0;
+      read_data[lane] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        read_data[lane] = read_data[lane] | ({64{lane_select[lane][bank]}} & bank_capture[bank]);
+      end
     end
   end
 

@@ -1,6 +1,6 @@
 // Report release
 module det_report #(
-  parameter int LIST_DEPTH = 32
+  parameter int LIST_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -21,6 +21,7 @@ module det_scan (
   localparam int STEPS = 66;
 
   logic [7:0]  multiplier;
+  logic [15:0] addend;
   logic [23:0] product;
   logic [3:0]  multiply_count;
   logic        multiplying;
@@ -60,9 +61,18 @@ module det_scan (
   logic        second_found;
   logic        insert_pending;
 
+  logic        reset;
+
+  // Copy the core reset locally. The unit shows nothing at the ports until a window
+  // completes, so the cycle of delay is not visible, and the copy keeps the core reset's
+  // large fanout out of the unit's paths.
+  always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
   // Multiply the floor by the threshold, one bit a cycle, most significant first
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       multiplying <= 1'b0;
       multiply_count <= '0;
     end else if (map_done) begin
@@ -70,18 +80,22 @@ module det_scan (
       multiply_count <= '0;
     end else if (multiplying) begin
       multiply_count <= multiply_count + 4'd1;
-      if (multiply_count == 4'd7) begin
+      if (multiply_count == 4'd8) begin
         multiplying <= 1'b0;
       end
     end
   end
 
+  // Select each addend a step ahead, so that only the add is left in the step. The first
+  // step adds zero, because the floor can settle as late as the cycle after map_done.
   always_ff @(posedge clk) begin
     if (map_done) begin
       product <= '0;
+      addend <= '0;
       multiplier <= win_threshold;
     end else if (multiplying) begin
-      product <= {product[22:0], 1'b0} + (multiplier[7] ? 24'(noise_floor) : 24'd0);
+      product <= {product[22:0], 1'b0} + 24'(addend);
+      addend <= multiplier[7] ? noise_floor : 16'd0;
       multiplier <= {multiplier[6:0], 1'b0};
     end
   end
@@ -91,11 +105,11 @@ module det_scan (
 
   // Step through every bin, column 63, 0 to 63, then 0 again
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       reading <= 1'b0;
       read_bin <= '0;
       read_step <= '0;
-    end else if (multiplying && multiply_count == 4'd7) begin
+    end else if (multiplying && multiply_count == 4'd8) begin
       reading <= 1'b1;
       read_bin <= '0;
       read_step <= '0;
@@ -115,22 +129,26 @@ module det_scan (
   assign read_column = read_step[5:0] - 6'd1;
   assign last_read = (read_bin == 4'd15) && (read_step == 7'(STEPS - 1));
 
-  // Read bins b - 1, b and b + 1 of one column on lanes 0 to 2
+  // Read bins b - 1, b and b + 1 of one column on lanes 0 to 2. The map merges both
+  // readers with an OR, so every output stays zero while the scan is idle.
   always_comb begin
     read_enable = '0;
-    read_enable[0] = reading && (read_bin != 4'd0);
-    read_enable[1] = reading;
-    read_enable[2] = reading && (read_bin != 4'd15);
-    read_address[0] = {read_bin - 4'd1, read_column[5:2]};
-    read_address[1] = {read_bin, read_column[5:2]};
-    read_address[2] = {read_bin + 4'd1, read_column[5:2]};
-    read_address[3] = '0;
-    read_rotation = read_column[1:0] + read_bin[1:0] - 2'd1;
+    read_address = '0;
+    read_rotation = '0;
+    if (reading) begin
+      read_enable[0] = (read_bin != 4'd0);
+      read_enable[1] = 1'b1;
+      read_enable[2] = (read_bin != 4'd15);
+      read_address[0] = {read_bin - 4'd1, read_column[5:2]};
+      read_address[1] = {read_bin, read_column[5:2]};
+      read_address[2] = {read_bin + 4'd1, read_column[5:2]};
+      read_rotation = read_column[1:0] + read_bin[1:0] - 2'd1;
+    end
   end
 
   // Follow each read to its data, two cycles later
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       issued_valid <= 1'b0;
       arrived_valid <= 1'b0;
       issued_last <= 1'b0;
@@ -150,13 +168,12 @@ module det_scan (
     arrived_step <= issued_step;
   end
 
-  // Shift the columns: the arriving one is the next, the held one the center
+  // Shift the columns: the arriving one is the next, the held one the center. The reads of
+  // a scan arrive without a gap, so the shift runs in every cycle and needs no enable.
   always_ff @(posedge clk) begin
-    if (arrived_valid) begin
-      for (int lane = 0; lane < 3; lane++) begin
-        previous[lane] <= center[lane][63:48];
-        center[lane] <= read_data[lane];
-      end
+    for (int lane = 0; lane < 3; lane++) begin
+      previous[lane] <= center[lane][63:48];
+      center[lane] <= read_data[lane];
     end
   end
 
@@ -205,7 +222,7 @@ module det_scan (
 
   // Register the passers and their column
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       passed <= '0;
       passed_last <= 1'b0;
     end else begin
@@ -240,7 +257,7 @@ module det_scan (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       insert_valid <= '0;
     end else begin
       insert_valid <= {second_found, first_found};
@@ -258,7 +275,7 @@ module det_scan (
 
   // Count the passers, saturating
   always_ff @(posedge clk) begin
-    if (rst || map_done) begin
+    if (reset || map_done) begin
       candidates <= '0;
     end else if (second_found && candidates < 12'd4094) begin
       candidates <= candidates + 12'd2;
@@ -269,7 +286,7 @@ module det_scan (
 
   // Report the end once the last inserts have reached the list
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       insert_pending <= 1'b0;
       scan_done <= 1'b0;
     end else begin

@@ -1,6 +1,6 @@
 // Foyle-DET burst detector
 module foyle_det #(
-  parameter int LIST_DEPTH = 32
+  parameter int LIST_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
