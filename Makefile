@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds ci ci-function ci-flow check-floorplan check-floorplan-fault early image clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds views check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image clean FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -103,6 +103,30 @@ final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(LATE) do-gds
 gds: $(RESULTS)/6_final.gds
+
+# Hand-off views, with each Liberty view written in a session of its own corner
+VIEWS := $(RUN_DIR)/views
+views: $(RESULTS)/6_final.gds
+	$(LATE) CORNERS=slow do-generate_abstract
+	$(LATE) CORNERS=fast do-generate_abstract
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/foyle_det.lef \
+	  $(RESULTS)/foyle_det_slow.lib $(RESULTS)/foyle_det_fast.lib constraints/foyle_det_func.sdc \
+	  constraints/foyle_det_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
+# Checks of the routed design, run on what the flow left, with a damaged copy for each
+check-route: check-scan check-clock-tree check-utilization
+check-scan:
+	RESULTS=$(RESULTS) scripts/scan_shift.sh
+check-clock-tree:
+	RESULTS=$(RESULTS) NUM_CORES=$(NUM_CORES) scripts/check_clock_tree.sh
+check-utilization:
+	RESULTS=$(RESULTS) openroad -exit -no_init scripts/check_utilization.tcl
+check-route-fault:
+	RESULTS=$(RESULTS) scripts/scan_shift_fault.sh
+	RESULTS=$(RESULTS) NUM_CORES=$(NUM_CORES) scripts/check_clock_tree_fault.sh
+	RESULTS=$(RESULTS) scripts/check_utilization_fault.sh
 
 # Checks of the placed design
 check-floorplan: $(RESULTS)/3_place.odb

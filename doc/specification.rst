@@ -288,9 +288,16 @@ TopMetal1 straps. TopMetal2 is left to the chip. Signals use Metal1 to Metal5.
 Sizing
 ------
 
-LIST_DEPTH sets the size of ``det_cand`` and ``det_cancel`` and nothing else that
-the ports show, apart from the accepted range of CAP. It is set from the first
-synthesis, within 16 to 32, to come nearest 32,000 cells.
+LIST_DEPTH sets the size of ``det_cand``, ``det_cancel`` and ``det_report`` and
+nothing else that the ports show, apart from the accepted range of CAP. It is set
+within 16 to 32 to come nearest 32,000 cells, which gives 16: the first synthesis
+counted 61,214 logic cells at a depth of 32 (runs/01), and after the pipelining of
+runs/02 and runs/03 the design counts 51,647 logic cells at a depth of 16 (flops
+included, buffers and ties apart; commit 7489ff0). The planned size of the block is
+therefore about 52,000 cells, not 32,000. Most of the difference lies in the back
+half, where the candidate list alone takes about 520 cells a place and the
+cancellation holds its 9 by 7 neighbourhood and the footprint products in
+registers.
 
 Verification
 ------------

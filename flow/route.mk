@@ -1,0 +1,19 @@
+# Foyle-DET settings from the clock tree on
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The tree builder's obstruction avoidance pushed buffers around the banks and left the east
+# strip 0.4 ns late, so it is turned off and legalization moves any buffer off a bank. Leaves
+# take at most 6 sinks, which leaves room on them for the banks' clock pins.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+                  -sink_clustering_size 6 -no_obstruction_aware
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+
+# Global routing and antennas
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# GDS, with the banks' layout
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds

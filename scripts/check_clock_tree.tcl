@@ -1,0 +1,172 @@
+# Clock tree latency and skew
+
+set design_file $::env(DESIGN_FILE)
+set corner $::env(CORNER)
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib}
+  fast {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib}
+}
+if {![dict exists $libraries $corner]} {
+  puts "FAIL: unknown corner $corner"
+  exit 1
+}
+if {![file exists $design_file]} {
+  puts "FAIL: $design_file is missing"
+  exit 1
+}
+
+# Open the database at one corner, so that no arrival mixes corners
+foreach library [dict get $libraries $corner] {
+  read_liberty $platform/lib/$library
+}
+puts "Reading $design_file at the $corner corner"
+read_db $design_file
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/foyle_det_func.sdc
+set_propagated_clock [all_clocks]
+
+# Extract a routed database, estimate a placed one
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts "Extracting parasitics"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  puts "Estimating parasitics from placement"
+  estimate_parasitics -placement
+}
+
+set failures 0
+proc check {ok message} {
+  if {$ok} {
+    puts "  ok    $message"
+  } else {
+    puts "  FAIL  $message"
+    incr ::failures
+  }
+}
+
+# Late arrival of the rising clock at a pin, in ns
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc sta_pin {pin} {
+  return [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+
+proc summary {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list $low $mean $high]
+}
+
+# Collect register clock pins by clock, leaving out the banks and the clock gates
+set register_pins {}
+set register_clock {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    dict lappend register_pins $name $pin
+    dict set register_clock [$inst getName] $name
+  }
+}
+
+# Report insertion delay and skew of each clock
+puts "Registers ($corner)"
+puts [format "  %-10s %8s %10s %10s %10s %10s" clock count "min ns" "mean ns" "max ns" "skew ns"]
+set means {}
+dict for {name pins} $register_pins {
+  set values {}
+  foreach pin $pins { lappend values [arrival $pin] }
+  lassign [summary $values] low mean high
+  dict set means $name $mean
+  puts [format "  %-10s %8d %10.3f %10.3f %10.3f %10.3f" $name [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+
+# Compare each bank's clock pin with the flops that capture its read data
+# A bank clocked later than its capture flops takes the difference from the read path,
+# which the 6.4 ns clock-to-output already makes the longest in the block.
+puts "Banks ($corner)"
+set bank_limit 0.150
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set bank_clock ""
+  set capture {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    if {[$pin isInputSignal]} {
+      set sta_pin [sta_pin $pin]
+      if {[sta::is_clock $sta_pin]} { set bank_clock $sta_pin }
+    } elseif {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set flop_clock [[$load getInst] findITerm CLK]
+        if {[$load isInputSignal] && $flop_clock ne "NULL"} {
+          lappend capture [arrival [sta_pin $flop_clock]]
+        }
+      }
+    }
+  }
+  if {$bank_clock eq "" || ![llength $capture]} {
+    check 0 "[$inst getName] has a clocked pin and capture flops"
+    continue
+  }
+  set bank_arrival [arrival $bank_clock]
+  lassign [summary $capture] low mean high
+  set offset [expr {$bank_arrival - $mean}]
+  check [expr {abs($offset) <= $bank_limit}] [format "%s at %.3f ns, %d capture flops at %.3f to %.3f (mean %.3f), offset %+.3f within %.3f" \
+    [$inst getName] $bank_arrival [llength $capture] $low $high $mean $offset $bank_limit]
+}
+
+# Find the registers that launch to an output port or capture from an input port
+puts "Port registers ($corner)"
+set port_registers {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set inst [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] getName]
+  if {[dict exists $register_clock $inst]} { dict set port_registers $inst 1 }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set inst [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] getName]
+  if {[dict exists $register_clock $inst]} { dict set port_registers $inst 1 }
+}
+
+# Hold every port register near its clock's mean arrival: 2% of the period or 300 ps, whichever is more
+dict for {name pins} $register_pins {
+  set period [get_property [get_clocks $name] period]
+  set limit [expr {max(0.02 * $period, 0.300)}]
+  set mean [dict get $means $name]
+  set count 0
+  set worst 0.0
+  set worst_name ""
+  foreach inst [dict keys $port_registers] {
+    if {[dict get $register_clock $inst] ne $name} continue
+    set offset [expr {[arrival [sta_pin [[$block findInst $inst] findITerm CLK]]] - $mean}]
+    incr count
+    if {abs($offset) >= abs($worst)} {
+      set worst $offset
+      set worst_name $inst
+    }
+  }
+  check [expr {$count > 0 && abs($worst) <= $limit}] [format "%s: %d port registers, worst %+.3f ns from the mean (%s), limit %.3f" \
+    $name $count $worst $worst_name $limit]
+}
+
+if {$failures} {
+  puts "FAIL: $failures clock tree checks failed at the $corner corner"
+  exit 1
+}
+puts "PASS: clock tree at the $corner corner"
