@@ -71,9 +71,10 @@ Other checks
 Known surviving mutants
 -----------------------
 
-Mutation testing with the default draw catches 28 of 30 mutants over all modules and
-16 of 20 in control logic, and other draws (seeds 2 and 3) pass both bars too. These
-survivors remain, each with the reason why no test catches it:
+Mutation testing with the default draw catches 29 of 30 mutants over all modules and
+17 of 20 in control logic (CI on commit 7489ff0), and two other draws (seeds 2 and
+3, on the RTL before commit 7489ff0) passed both bars too. These survivors remain,
+each with the reason why no test catches it:
 
 .. list-table::
    :header-rows: 1

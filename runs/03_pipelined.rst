@@ -21,14 +21,27 @@ to a core of 2,560.32 by 1,598.94 um from the new area::
    u_cancel.passed_bin[1]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    8.45   11.96   -3.51 (VIOLATED)
    u_report.out_data[52]$_SDFF_PP0_/D (sg13g2_sdfrbpq_1)    8.35   11.81   -3.45 (VIOLATED)
 
-The worst path now runs from one ``passed`` flag of the cancellation's
+The worst path before repair runs from one ``passed`` flag of the cancellation's
 re-evaluation through a chain of a21oi cells (the choice of the next two passers
-to insert) and then through an unrepaired net with a slew of 2 ns. About 4 ns of
-the 12.4 ns are sg13g2_buf_1 fanout trees and weak drivers that timing repair
-normally resizes, so the figure before repair overstates the miss. The remaining
-fix in the RTL is a one-hot, log-depth choice of the two passers, and a register
-stage on the report's output select. Timing repair of this database was not
-finished within the session, so no repaired figure is recorded.
+to insert) and then through a net with a slew of 2 ns. About 4 ns of the 12.4 ns
+are sg13g2_buf_1 fanout trees and weak drivers.
+
+The flow's timing repair after placement (``make place``) then met setup with the
+flow's constraints in 72 s, with 171 cells resized, 25 buffers inserted and 12
+removed, followed by 412 hold buffers. The flow's figure before repair, -7.442 ns,
+is worse than the one above because the flow's constraints leave ``test_mode`` free,
+and its path through the reset bypass is timed too. Timed again in the functional
+mode (``runs/03_place_timing.txt``)::
+
+   Worst setup slack (func, slow): -0.067 ns
+   Total negative setup slack (func, slow): -0.102 ns
+   Worst hold slack (func, fast): -0.003 ns
+   u_cancel.subtrahend[79]$_SDFF_PN0_/D (sg13g2_sdfrbpq_1)    8.25    8.32   -0.07 (VIOLATED)
+
+This is within the 0.45 ns that the placed design may miss by, with ideal clocks.
+The base revision must still close with 0.35 ns of setup margin after routing, so
+the cancellation's subtrahend path and the choice of passers remain the first
+candidates for work.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +64,9 @@ finished within the session, so no repaired figure is recorded.
    * - Worst hold slack, fast corner
      - -0.264 ns
      - -0.253 ns
+   * - Worst setup slack after repair
+     - not run
+     - -0.067 ns
    * - Placer's overflow estimate
      - 473 (21% of tiles)
      - 664 (22% of tiles)
