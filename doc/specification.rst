@@ -251,7 +251,10 @@ The core is a rectangle of about 1.6:1, long from west to east, between the
 correlator and the demodulator. Its area is the synthesized standard-cell area
 times 1.3 (scan flip-flops, clock tree, repair buffers, ties and hold cells) plus
 the 1.20 mm2 of the eight banks, over the utilization target of 53%.
-``flow/outline.tcl`` computes it from the synthesized netlist.
+``flow/outline.tcl`` computes it from the synthesized netlist. For the design at
+LIST_DEPTH 16 (746,613 um2 of cells, 1,200,819 um2 of banks) it gives a core of
+2,560.32 by 1,598.94 um (4.10 mm2, 1.60:1), and the placed design sits at 53.0%
+(runs/03).
 
 .. code-block:: text
 
