@@ -34,7 +34,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds views check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image clean FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -114,6 +114,31 @@ views: $(RESULTS)/6_final.gds
 	  $(RESULTS)/foyle_det_slow.lib $(RESULTS)/foyle_det_fast.lib constraints/foyle_det_func.sdc \
 	  constraints/foyle_det_shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
+
+# Feed points of the drop analysis, from the floorplan's grid (committed, with this generator)
+power-sources: $(RESULTS)/2_floorplan.odb
+	DESIGN_FILE=$(RESULTS)/2_floorplan.odb OUT=signoff/power_sources.toml openroad -exit -no_init scripts/power_sources.tcl
+check-power-sources: $(RESULTS)/2_floorplan.odb
+	DESIGN_FILE=$(RESULTS)/2_floorplan.odb OUT=$(RUN_DIR)/power_sources.toml openroad -exit -no_init scripts/power_sources.tcl
+	diff signoff/power_sources.toml $(RUN_DIR)/power_sources.toml || { echo "signoff/power_sources.toml is not the grid's: run make power-sources"; exit 1; }
+
+# The floorplan check on the routed database
+check-final-floorplan: $(RESULTS)/6_final.odb
+	RESULTS=$(RESULTS) DESIGN_FILE=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Sign-off: the whole flow to GDS, the whole sign-off run, and the project's own checks of what
+# it does not cover. Every step runs, and the target fails if any failed.
+SIGNOFF_OUT ?= build/signoff/foyle_det
+signoff: $(RESULTS)/6_final.gds
+	@failed=""; \
+	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \
+	signoff run signoff/foyle_det.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-final-floorplan || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory check-route || failed="$$failed route-checks"; \
+	tests/fourstate/run.sh $(RESULTS)/6_final.v || failed="$$failed fourstate"; \
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/*.log 2>/dev/null | tail -1; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Checks of the routed design, run on what the flow left, with a damaged copy for each
 check-route: check-scan check-clock-tree check-utilization

@@ -1,4 +1,4 @@
-include = "signoff/foyle_det.limits.toml"
+include = ["signoff/foyle_det.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
