@@ -44,15 +44,15 @@ dict for {name arrivals} $leaf_arrivals {
 }
 
 # Find the leaf nearest a target arrival
-# Only leaves of the same root within 200 um count, each um of new wire costs 1 ps, and a leaf
+# Only leaves of the same root within reach (200 um unless given) count, each um of new wire costs 1 ps, and a leaf
 # at the kit's fanout limit of 8 is full.
-proc nearest_leaf {pin root target} {
+proc nearest_leaf {pin root target {reach 200}} {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   dict for {name leaf} $::leaves {
     lassign $leaf leaf_root x y sinks mean
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $::dbu}]
-    if {$leaf_root ne $root || $sinks >= 8 || $distance > 200} continue
+    if {$leaf_root ne $root || $sinks >= 8 || $distance > $reach} continue
     set score [expr {abs($mean - $target) + 0.001 * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $name [expr {$mean - $target}] $distance] }
   }
@@ -137,9 +137,14 @@ foreach entry $::bank_clock_pins {
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set clock_pin [$inst findITerm $pin_name]
-  set leaf [nearest_leaf $clock_pin $root $target]
+  # A bank whose neighbours sit on gated branches may find no free leaf nearby: look further, and
+  # let the tree's timing repair after this buffer the longer wire.
+  foreach reach {200 400 800} {
+    set leaf [nearest_leaf $clock_pin $root $target $reach]
+    if {$leaf ne ""} break
+  }
   if {$leaf eq ""} {
-    utl::error FLW 921 "No leaf of $root with room lies within 200 um of $inst_name/$pin_name."
+    utl::error FLW 921 "No leaf of $root with room lies within 800 um of $inst_name/$pin_name."
   }
   hang $clock_pin [lindex $leaf 0]
   puts [format "%s/%s on %s, %+.3f ns from its capture flops, %.0f um away" $inst_name $pin_name {*}$leaf]

@@ -12,21 +12,13 @@ if [ ! -f "$design" ]; then
   exit 1
 fi
 
-# Put three delay cells in front of the clock pin of the register behind out_valid
-echo "Writing a copy of $design with the out_valid register clocked late"
+# Put three delay cells in front of the clock pin of map bank 0
+echo "Writing a copy of $design with map bank 0 clocked late"
 cat > "$fault/late.tcl" <<TCL
 read_db $design
 set block [ord::get_db_block]
-set net [[\$block findBTerm out_valid] getNet]
-while 1 {
-  set driver ""
-  foreach pin [\$net getITerms] {
-    if {[\$pin isOutputSignal]} { set driver [\$pin getInst] }
-  }
-  if {\$driver eq "" || [\$driver findITerm A] eq "NULL"} break
-  set net [[\$driver findITerm A] getNet]
-}
-set clock_pin [\$driver findITerm CLK]
+set driver [\$block findInst u_map.u_bank0.u_macro]
+set clock_pin [\$driver findITerm A_CLK]
 set leaf [\$clock_pin getNet]
 \$clock_pin disconnect
 set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -51,9 +43,9 @@ grep "delayed" "$fault/late.log"
 echo "Checking the damaged database"
 if DESIGN_FILE=$fault/late.odb scripts/check_clock_tree.sh > "$fault/check.log" 2>&1; then
   cat "$fault/check.log"
-  echo "FAIL: the clock tree check passed a late port register"
+  echo "FAIL: the clock tree check passed a late bank clock"
   exit 1
 fi
 grep "FAIL" "$fault/check.log"
-echo "PASS: the clock tree check caught the late port register"
+echo "PASS: the clock tree check caught the late bank clock"
 rm -rf "$fault"
