@@ -1,7 +1,15 @@
 # Before global routing
 
-# Set the layer capacities again, because only the floorplan step reads FASTROUTE_TCL
-source [file join [file dirname [info script]] fastroute.tcl]
+# Layer capacities for global routing
+# FASTROUTE_TCL's derates (0.65, 0.5 and 0.15) stand for placement. With them, global routing
+# of run 04 kept 330 overflow after 25 rounds, all in a few tiles at the map banks' pin edges
+# next to the cancellation, where the band's wires to the east strip spill over the banks onto
+# Metal5. Global routing gets a little more of each layer: the detailed router still finds the
+# remaining tracks there, and everywhere else the demand stays well under capacity.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_routing_layers -signal Metal2-Metal5
 
 # Add antenna diodes at the banks
 # The banks' abstracts carry no gate areas, so check_antennas and repair_antennas cannot see

@@ -53,19 +53,83 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 lappend chains [serpentine [dict get $flops tref_clk] 2]
 
-# Move a synchronizer's first stage away from the end of a chain, where the scan output
-# would expose a metastable flop to the next chain or the port
-proc first_stage {entry} {
-  return [string match {*u_sync.stage1*} [[lindex $entry 2] getName]]
+# End each chain on a flop that its reset clears, and never on a synchronizer's first stage.
+# The scan output then reads a known value once reset has acted, and no metastable flop drives
+# the next chain or the port. The last such flop of the chain moves to its end.
+#
+# A domain's reset net is the net of most loads within three cells of its reset synchronizer's
+# output (the synchronizer, the inverter and the test-mode bypass come before it), with the
+# buffers behind it. A flop that
+# the reset clears has a D pin driven by a gate that reads that net; other synchronous clears,
+# which synthesis marks alike, are left out.
+proc reset_net {pattern} {
+  set frontier {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+      lappend frontier [[$inst findITerm Q] getNet]
+    }
+  }
+  if {[llength $frontier] == 0} { utl::error FLW 914 "No reset synchronizer matches $pattern." }
+  set best ""
+  set best_loads 0
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [$inst findITerm CLK] ne "NULL"} continue
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          set out_net [$output getNet]
+          set loads [llength [$out_net getITerms]]
+          if {$loads > $best_loads} { set best $out_net; set best_loads $loads }
+          lappend next $out_net
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {$best_loads < 10} { utl::error FLW 915 "No reset net found behind $pattern." }
+  # Take in the buffers that synthesis put on it
+  set nets [list $best]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach load [[lindex $nets $index] getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set out_net [[$inst findITerm X] getNet]
+      if {$out_net ne "NULL" && $out_net ni $nets} { lappend nets $out_net }
+    }
+  }
+  puts "Reset net behind $pattern: [$best getName], [expr {$best_loads - 1}] loads, [llength $nets] nets with its buffers"
+  return $nets
+}
+set ::reset_nets [concat [reset_net {u_reset_sync.u_sync.sync_out*}] [reset_net {u_timebase.u_reset_sync.u_sync.sync_out*}]]
+
+proc good_end {entry} {
+  set inst [lindex $entry 2]
+  if {[string match {*u_sync.stage1*} [$inst getName]]} { return 0 }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    foreach input [[$pin getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] in $::reset_nets} { return 1 }
+    }
+  }
+  return 0
 }
 set fixed {}
 foreach chain $chains {
   set end [expr {[llength $chain] - 1}]
-  for {set index $end} {$index > 0 && [first_stage [lindex $chain $index]]} {incr index -1} {}
+  for {set index $end} {$index >= 0 && ![good_end [lindex $chain $index]]} {incr index -1} {}
+  if {$index < 0} {
+    utl::error FLW 913 "A scan chain has no flop that its reset clears."
+  }
   if {$index != $end} {
     set moved [lindex $chain $index]
     set chain [lreplace $chain $index $index]
-    set chain [linsert $chain 0 $moved]
+    lappend chain $moved
+    puts "Chain end moved: [[lindex $moved 2] getName], [expr {$end - $index}] places from the end"
   }
   lappend fixed $chain
 }

@@ -78,6 +78,8 @@ module fourstate_tb;
   integer checked = 0;
   integer words = 0;
   reg armed = 1'b0;
+  integer tref_low_edges = 0;
+  reg tref_armed = 1'b0;
 
   task finish_fail(input [1023:0] message);
     begin
@@ -100,10 +102,25 @@ module fourstate_tb;
     end
   end
 
-  // Check the control outputs after every edge
+  // The same for the time reference's reset, which scan_out[8] follows: its chain is clocked by
+  // tref_clk and cleared by tref_rst_n
+  always @(posedge tref_clk) begin
+    if (tref_rst_n === 1'b0) begin
+      tref_low_edges = tref_low_edges + 1;
+    end else begin
+      tref_low_edges = 0;
+    end
+    if (tref_low_edges == 3 && !tref_armed) begin
+      tref_armed = 1'b1;
+      $display("tref edge: the time reference's reset has acted, checking scan_out[8] from here");
+    end
+  end
+
+  // Check the control outputs after every edge: the clk domain's from its reset on, scan_out[8]
+  // from the time reference's reset on
   always @(negedge clk) begin
     if (armed) begin
-      if (^{out_valid, out_status, scan_out} === 1'bx) begin
+      if (^{out_valid, out_status, scan_out[7:0]} === 1'bx || (tref_armed && scan_out[8] === 1'bx)) begin
         $display("edge %0d: out_valid %b out_status %b scan_out %b", edges, out_valid, out_status, scan_out);
         finish_fail("control output unknown after reset");
       end
@@ -190,7 +207,7 @@ module fourstate_tb;
       end
     end
 
-    if (!armed || checked == 0) begin
+    if (!armed || !tref_armed || checked == 0) begin
       finish_fail("the reset never acted");
     end
     $display("%0d edges checked, %0d words seen", checked, words);
