@@ -261,8 +261,21 @@ module det_cancel #(
       pick_triple <= 18'(pick_energy) + {1'b0, pick_energy, 1'b0};
       pick_saturated <= (pick_energy == 16'hFFFF);
       for (int p = 0; p < 12; p++) begin
-        covered[p] <= (p >= 2 + int'(offset)) && (p <= 6 + int'(offset));
         center_position[p] <= (p == 4 + int'(offset));
+      end
+    end
+  end
+
+  // The footprint covers positions 2 + offset to 6 + offset of the aligned row. Positions 5
+  // and 6 lie inside it for every offset, so they are constants rather than registers.
+  for (genvar p = 0; p < 12; p++) begin : g_covered
+    if (p == 5 || p == 6) begin : g_always
+      assign covered[p] = 1'b1;
+    end else begin : g_offset
+      always_ff @(posedge clk) begin
+        if (pick_valid) begin
+          covered[p] <= (p >= 2 + int'(offset)) && (p <= 6 + int'(offset));
+        end
       end
     end
   end

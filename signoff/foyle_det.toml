@@ -1,5 +1,7 @@
 include = ["signoff/foyle_det.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# 52,000 logic cells flat on a 4.1 mm2 die: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/foyle_det/base/results/1_2_yosys.v"
@@ -26,3 +28,8 @@ reason = "scan flops are swapped and stitched into chains after placement"
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
 reason = "the SRAM view limits its read data outputs to 6.4e-14 pF, a load that no cell input meets; each output drives one capture flop at the macro pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.count_gray", "u_timebase.count[23]"]
+reason = "the time reference's 24-bit Gray count enters the clk domain through det_sync's two stages in det_time_sync, which takes a value only after TIME_VALID_RUN equal samples; the Gray count's top bit equals the binary count's, so synthesis keeps one register for both"
