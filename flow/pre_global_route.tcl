@@ -4,11 +4,13 @@
 # FASTROUTE_TCL's derates (0.65, 0.5 and 0.15) stand for placement. With them, global routing
 # of run 04 kept 330 overflow after 25 rounds, all in a few tiles at the map banks' pin edges
 # next to the cancellation, where the band's wires to the east strip spill over the banks onto
-# Metal5. Global routing gets a little more of each layer: the detailed router still finds the
-# remaining tracks there, and everywhere else the demand stays well under capacity.
+# Metal5. With 0.5, 0.35 and 0.1, one unit of overflow was left on Metal5 after 30 rounds, at
+# the east end of band A. Global routing gets a little more of each layer: the detailed router
+# still finds the remaining tracks there, and elsewhere the demand stays far under capacity
+# (Metal2 and Metal3 at 39%, Metal4 and Metal5 at 17%).
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_routing_layers -signal Metal2-Metal5
 
 # Add antenna diodes at the banks
