@@ -61,18 +61,33 @@ Other checks
      - ``det_time_sync`` with the bits of a reset count landing one per cycle in
        four orders. It fails on a copy without the successor check.
    * - ``tests/fourstate/run.sh``
-     - Four-state Icarus run of the synthesized netlist from unknown state. It fails
-       on a netlist whose ``out_valid`` register has lost its reset. Icarus cannot
-       compile the RTL itself (named assignment patterns, member selects on arrays
-       of structures, whole-array assignments), so the netlist is the default.
+     - Four-state Icarus run of a netlist from unknown state: out_valid, out_status
+       and scan_out[7:0] must be known from the third edge that samples rst_n low,
+       and scan_out[8], whose chain is clocked by tref_clk, from the third tref_clk
+       edge that samples tref_rst_n low. It fails on a netlist whose ``out_valid``
+       register has lost its reset, and it failed on the netlists after the clock
+       tree of runs 04a and 04b, whose chains ended on flops that reset does not
+       clear (run 04). CI runs it on the synthesized netlist, ``make signoff`` on
+       the final one. Icarus cannot compile the RTL itself (named assignment
+       patterns, member selects on arrays of structures, whole-array assignments),
+       so a netlist is the default.
    * - ``make check-floorplan-fault``
      - Shows the floorplan check failing on a mirrored bank
+
+Coverage
+--------
+
+Sign-off's coverage check on commit a031be4 (CI) counts 985 of 985 lines and 319
+of 320 branches. The branch left is ``rtl/det_cancel.sv`` line 141, the clamp of
+the window's CAP to LIST_DEPTH: the ingress rejects a CAP above LIST_DEPTH, so the
+clamp cannot act. It is kept as a guard, and not excluded.
 
 Known surviving mutants
 -----------------------
 
 Mutation testing with the default draw catches 29 of 30 mutants over all modules and
-17 of 20 in control logic (CI on commit 7489ff0), and two other draws (seeds 2 and
+17 of 20 in control logic (CI on commit 7489ff0, and again on commit a031be4), and
+two other draws (seeds 2 and
 3, on the RTL before commit 7489ff0) passed both bars too. These survivors remain,
 each with the reason why no test catches it:
 

@@ -1,8 +1,9 @@
 Run 04: clock tree and global routing of the real design
 ========================================================
 
-Run 04 takes the placement of run 03 (commit 7489ff0's RTL, flow of commit 524e514)
-through the clock tree and global routing. It was made in three steps, each with a
+Run 04 takes the RTL of commit 7489ff0 through placement, the clock tree and
+global routing, with the flow of commits 524e514 (04a), ca1d243 (04b) and 8ca1e69
+with the global-routing settings of ff40982 (04c). It was made in three steps, each with a
 fix that the one before called for. Thread count: 8 for placement and the tree, 8 for
 global routing.
 

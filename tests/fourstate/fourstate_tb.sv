@@ -88,28 +88,24 @@ module fourstate_tb;
     end
   endtask
 
-  // Count the edges that sample rst_n low, since the reset acts at the third
+  // Count the edges at which a reset is sampled low; a reset acts at the third
+  function automatic integer low_count(input integer count, input reg level);
+    low_count = (level === 1'b0) ? count + 1 : 0;
+  endfunction
+
   always @(posedge clk) begin
     edges = edges + 1;
-    if (rst_n === 1'b0) begin
-      low_edges = low_edges + 1;
-    end else begin
-      low_edges = 0;
-    end
+    low_edges = low_count(low_edges, rst_n);
     if (low_edges == 3 && !armed) begin
       armed = 1'b1;
       $display("edge %0d: reset has acted, checking out_valid, out_status and scan_out from here", edges);
     end
   end
 
-  // The same for the time reference's reset, which scan_out[8] follows: its chain is clocked by
-  // tref_clk and cleared by tref_rst_n
+  // The time reference's reset, which scan_out[8] follows: its chain is clocked by tref_clk
+  // and cleared by tref_rst_n
   always @(posedge tref_clk) begin
-    if (tref_rst_n === 1'b0) begin
-      tref_low_edges = tref_low_edges + 1;
-    end else begin
-      tref_low_edges = 0;
-    end
+    tref_low_edges = low_count(tref_low_edges, tref_rst_n);
     if (tref_low_edges == 3 && !tref_armed) begin
       tref_armed = 1'b1;
       $display("tref edge: the time reference's reset has acted, checking scan_out[8] from here");

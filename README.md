@@ -12,25 +12,28 @@ IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist macros, for 110 MHz
 
 ![Placed design, run 03](runs/03_placed.png)
 
-**The design is not signed off.** The first full pass (run 04) takes the scanned
-netlist through the clock tree and global routing with no overflow; detailed
-routing, the GDS and the whole sign-off run (run 05) are not yet recorded. The
-open items are listed in `signoff/pending`. The 115 MHz ECO revision is not
-started.
+**The design is not signed off.** The first full pass takes the scanned netlist
+through the clock tree and global routing with no overflow (run 04). Detailed
+routing (run 05) came down to 4 markers on Metal2 by round 24 and held them to
+round 43, where it was stopped without a database, so the GDS and the whole
+sign-off run are still to come. `runs/05_detailed_route.rst` gives the cause and
+the fixes for the next pass; `signoff/pending` lists every open item. The 115 MHz
+ECO revision is not started.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | -0.067 ns worst setup slack at global routing after repair, flow constraints, propagated clocks | run 04c, 8ca1e69 |
+| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | -0.067 ns worst setup slack at global routing after repair, flow constraints, propagated clocks | run 04c, ff40982 |
 | Core clock, eco | 115 MHz (8.695 ns) after ECO | not started | |
 | Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4 |
 | Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4 |
 | Cancel iteration | at most 24 cycles | 21 (dense case, 12 passers into a full list) | bench `dense`, a031be4 |
 | Size | about 32,000 cells | 51,647 logic cells at LIST_DEPTH 16 | run 03, 7489ff0 |
 | Utilization | 53% on the routed design | 55.8% after the clock tree and hold repair (56% in the flow's report) | run 04a, 524e514 |
-| Outline | about 1.6:1 | core 2,560.32 x 1,598.94 um (1.60:1), die 2,569.92 x 1,606.50 um | run 04c, 8ca1e69 |
-| Global routing | no overflow | 0 after 17 rounds; Metal2 39%, Metal3 38%, Metal4 and Metal5 15% | run 04c, 8ca1e69 |
+| Outline | about 1.6:1 | core 2,560.32 x 1,598.94 um (1.60:1), die 2,569.92 x 1,606.50 um | run 04c, ff40982 |
+| Global routing | no overflow | 0 after 17 rounds; Metal2 39%, Metal3 38%, Metal4 and Metal5 15% | run 04c, ff40982 |
+| Detailed routing | no marker | 4 Metal2 markers from round 24 to round 43, stopped | run 05, ff40982 |
 | Static IR drop | 3% per rail | not yet run on the real design | |
 | Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | met on the placed design (floorplan check) | run 03 |
 | Clock tree | skew and insertion reported | 0.715 ns skew, 3.226 ns mean insertion (slow); 0.637 and 1.644 ns (fast) | run 04a, 524e514 |
