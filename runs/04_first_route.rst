@@ -69,4 +69,9 @@ netlist after the tree passed (529 edges checked). Global routing, with 0.5, 0.3
 
 After the flow's repair at global routing (134 buffers for slew and capacitance, 170
 cells resized and 37 buffers for setup), the flow's worst setup slack was -0.067 ns
-at ``u_map.u_bank1.u_macro/A_MEN``.
+at ``u_map.u_bank1.u_macro/A_MEN``; hold repair added 15 buffers and met its 0.05 ns
+margin, and check_antennas found no violation. The flow's report at the end of the
+stage (``5_global_route.rpt``) reads::
+
+   wns max -0.20
+   tns max -1.61

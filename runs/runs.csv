@@ -5,5 +5,5 @@ run,commit,list_depth,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_
 03r,7489ff0,16,placement with timing repair,-0.067,-0.102,-0.003,664 (22% of tiles; placer estimate),not run,51647,746438,53.0,03_pipelined.rst
 04a,524e514,16,global route (flow derates 0.65/0.5/0.15; stopped),+0.002 (after tree; placement parasitics),not run,0.050 (flow),330 after 25 rounds (not converging),not run,51647,746438,56.0,04_first_route.rst
 04b,ca1d243,16,global route (0.5/0.35/0.1),not run,not run,not run,1 on Metal5 after 30 rounds (GRT-0116),not run,51647,746438,56.0,04_first_route.rst
-04c,ff40982,16,global route with repair (0.5/0.35/0.05; 60 rounds),-0.067 (flow; after repair),-0.1 (flow),0.050 (flow),0 after 17 rounds,not run,51647,746438,,04_first_route.rst
+04c,ff40982,16,global route with repair (0.5/0.35/0.05; 60 rounds),-0.20 (flow report; -0.067 after repair),-1.61 (flow report),0.050 (flow),0 after 17 rounds,not run,51647,746438,,04_first_route.rst
 05,ff40982,16,detailed route (stopped at round 43),not run,not run,not run,0 (global route of 04c),4 router markers on Metal2 from round 24 to 43,51647,746438,,05_detailed_route.rst

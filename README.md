@@ -24,7 +24,7 @@ ECO revision is not started.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | -0.067 ns worst setup slack at global routing after repair, flow constraints, propagated clocks | run 04c, ff40982 |
+| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | -0.20 ns worst setup slack, -1.61 ns total, in the flow's report at the end of global routing (flow constraints, propagated clocks; -0.067 ns right after repair) | run 04c, ff40982 |
 | Core clock, eco | 115 MHz (8.695 ns) after ECO | not started | |
 | Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4 |
 | Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4 |
@@ -35,7 +35,7 @@ ECO revision is not started.
 | Global routing | no overflow | 0 after 17 rounds; Metal2 39%, Metal3 38%, Metal4 and Metal5 15% | run 04c, ff40982 |
 | Detailed routing | no marker | 4 Metal2 markers from round 24 to round 43, stopped | run 05, ff40982 |
 | Static IR drop | 3% per rail | not yet run on the real design | |
-| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | met on the placed design (floorplan check) | run 03 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met on the placed design (floorplan check) | run 03 |
 | Clock tree | skew and insertion reported | 0.715 ns skew, 3.226 ns mean insertion (slow); 0.637 and 1.644 ns (fast) | run 04a, 524e514 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 | CI, a031be4 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI, a031be4 |
