@@ -16,6 +16,7 @@ FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fas
 PLACE_INPUTS := flow/scan.tcl
 CTS_INPUTS := flow/route.mk flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/pre_global_route.tcl flow/fastroute.tcl
+DRT_INPUTS := flow/detail_route.mk flow/pre_detail_route.tcl
 SETTINGS := CLK_PERIOD=$(CLK_PERIOD) PLACE_DENSITY=$(PLACE_DENSITY) DESIGN_FILES=$(DESIGN_FILES)
 
 # Run the flow's stages in order, also under make -j
@@ -47,6 +48,8 @@ $(STAMPS)/cts.hash: FORCE
 	$(call stamp,$(CTS_INPUTS))
 $(STAMPS)/route.hash: FORCE
 	$(call stamp,$(ROUTE_INPUTS))
+$(STAMPS)/drt.hash: FORCE
+	$(call stamp,$(DRT_INPUTS))
 
 # SRAM views with output capacitance limits in the library's unit
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -92,7 +95,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.hash
 grt: $(RESULTS)/5_1_grt.odb
 
 # Detailed routing and filler cells
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.hash
 	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 route: $(RESULTS)/5_route.odb
 

@@ -15,12 +15,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 # More rounds against overflow than the default 30, which left one unit in the east of band A
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Detailed routing
-# Run 05's router held 4 markers from round 24 to round 43 and writes its database only
-# when it ends: stop after 30 rounds, so that a stalled run leaves markers that can be read.
-export DETAILED_ROUTE_END_ITERATION = 30
+# Detailed routing, whose settings are that stage's own inputs
+include $(PROJECT_ROOT)/flow/detail_route.mk
 
 # GDS, with the banks' layout
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
