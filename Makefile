@@ -135,7 +135,7 @@ SIGNOFF_OUT ?= build/signoff/foyle_det
 signoff: $(RESULTS)/6_final.gds
 	@failed=""; \
 	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \
-	signoff run signoff/foyle_det.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/foyle_det.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-final-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-route || failed="$$failed route-checks"; \
 	tests/fourstate/run.sh $(RESULTS)/6_final.v || failed="$$failed fourstate"; \
@@ -162,7 +162,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 check-floorplan-fault: $(RESULTS)/3_place.odb
 	RESULTS=$(RESULTS) scripts/check_floorplan_fault.sh
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/foyle_det.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/foyle_det.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb
 image: $(RESULTS)/3_place.odb
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def" | openroad -exit -no_init
 	klayout -zz -rd def_file=$(RESULTS)/3_place.def -rd png_file=$(RUN_DIR)/reports/3_place.png -r scripts/save_image.py

@@ -3,10 +3,14 @@ design = "design.json"
 # 52,000 logic cells flat on a 4.1 mm2 die: every tool gets three times its usual time
 patience = 3
 
+# The flow's variant under build/foyle_det/ (make VARIANT=...; signoff run ... -D variant=...)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/foyle_det/base/results/1_2_yosys.v"
-odb = "build/foyle_det/base/results/6_final.odb"
-gds = "build/foyle_det/base/results/6_final.gds"
+synth = "build/foyle_det/$variant/results/1_2_yosys.v"
+odb = "build/foyle_det/$variant/results/6_final.odb"
+gds = "build/foyle_det/$variant/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
