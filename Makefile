@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image image-final clean FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -166,6 +166,8 @@ early: $(RESULTS)/3_place.odb
 image: $(RESULTS)/3_place.odb
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def" | openroad -exit -no_init
 	klayout -zz -rd def_file=$(RESULTS)/3_place.def -rd png_file=$(RUN_DIR)/reports/3_place.png -r scripts/save_image.py
+image-final: $(RESULTS)/6_final.gds
+	klayout -zz -rd def_file=$(RESULTS)/6_final.gds -rd png_file=$(RUN_DIR)/reports/6_final.png -r scripts/save_image.py
 
 # Continuous integration, through global placement and legalization
 $(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_3_place_gp.odb

@@ -1,4 +1,4 @@
-# Layout picture of a placed DEF
+# Layout picture of a placed DEF or a GDS
 import os
 
 import pya
@@ -19,7 +19,10 @@ config.produce_cell_outlines = True
 config.produce_placement_blockages = True
 
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
+if def_file.endswith(".gds"):
+    view.load_layout(def_file, True)
+else:
+    view.load_layout(def_file, options, True)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.add_missing_layers()
 view.max_hier()
