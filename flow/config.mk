@@ -27,6 +27,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire parasitics for estimates: the kit's, with each routing layer's capacitance fitted to the
+# extraction of run 06, whose Metal5 wires carry 0.20 fF/um against the kit's 0.086 (the grid's
+# Metal5 straps lie beside them), so that repair sees the loads of long nets on Metal5
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
+
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
@@ -51,7 +56,8 @@ export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan.tcl
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0.0
+# Repair for the 0.35 ns of setup margin that the base revision needs
+export SETUP_SLACK_MARGIN = 0.35
 export HOLD_SLACK_MARGIN = 0.05
 
 # Clock tree

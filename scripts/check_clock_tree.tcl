@@ -23,7 +23,8 @@ foreach library [dict get $libraries $corner] {
 }
 puts "Reading $design_file at the $corner corner"
 read_db $design_file
-source $platform/setRC.tcl
+set ::env(PLATFORM_DIR) $platform
+source [file dirname [info script]]/../flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/foyle_det_func.sdc
 set_propagated_clock [all_clocks]

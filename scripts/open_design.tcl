@@ -15,4 +15,5 @@ if {![file exists $design_file]} {
 }
 puts "Reading $design_file"
 read_db $design_file
-source $platform/setRC.tcl
+set ::env(PLATFORM_DIR) $platform
+source [file dirname [info script]]/../flow/layer_rc.tcl
