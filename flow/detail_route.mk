@@ -6,7 +6,7 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_detail_route.tcl
 # when it ends: stop after 30 rounds, so that a stalled run leaves markers that can be read.
 export DETAILED_ROUTE_END_ITERATION = 30
 
-# Antenna repair after detailed routing: each round reruns the router, which in run 05 spent
-# 10 minutes a round on its last markers. One round here; global routing's repair (five
-# rounds) left no violation in run 04c.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antenna repair after detailed routing: each round reruns the router. In run 06 one round
+# (51 diodes, 8 minutes of rerouting) left 3 nets just over the ratio of 200 (200.7 to 231):
+# up to three rounds.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -16,8 +16,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 53% utilization at 1.6:1, with 30% growth of the cells for scan, tree and repair
-set core_area [expr {($cell_area * 1.3 + $macro_area) / 0.53}]
+# Size the core for 53% utilization at 1.6:1. Scan, the tree, repair and antenna diodes grew the
+# cells of run 06 from 746,438 um2 (synthesized, buffers apart) to 1,150,337 um2 routed: 1.54 times
+set core_area [expr {($cell_area * 1.54 + $macro_area) / 0.53}]
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {$site_width * round(sqrt($core_area * 1.6) / $site_width)}]

@@ -118,6 +118,54 @@ proc good_end {entry} {
   }
   return 0
 }
+# A chain whose region holds no such flop (in run 07, chains 4 and 5, whose flops lie between
+# and around the banks) trades its last flop for the nearest one of the same clock in another
+# chain that has one to spare, so that every chain keeps its length.
+proc good_count {chain} {
+  set count 0
+  foreach entry $chain { if {[good_end $entry]} { incr count } }
+  return $count
+}
+proc borrow_end {chain_index} {
+  set chain [lindex $::scan_chains $chain_index]
+  set last [lindex $chain end]
+  set clock [dict get $::scan_domain [[lindex $last 2] getName]]
+  set best ""
+  set best_distance 0
+  for {set other 0} {$other < [llength $::scan_chains]} {incr other} {
+    if {$other == $chain_index} continue
+    set donor [lindex $::scan_chains $other]
+    if {[dict get $::scan_domain [[lindex $donor 0 2] getName]] ne $clock || [good_count $donor] < 2} continue
+    for {set index 0} {$index < [llength $donor] - 1} {incr index} {
+      set entry [lindex $donor $index]
+      if {![good_end $entry]} continue
+      set distance [expr {abs([lindex $entry 0] - [lindex $last 0]) + abs([lindex $entry 1] - [lindex $last 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $other $index]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 913 "Scan chain $chain_index has no flop that its reset clears, and no other chain can spare one."
+  }
+  lassign $best other index
+  set donor [lindex $::scan_chains $other]
+  set entry [lindex $donor $index]
+  lset ::scan_chains $other [lreplace $donor $index $index $last]
+  lset ::scan_chains $chain_index [lreplace $chain end end $entry]
+  puts "Chain $chain_index borrowed [[lindex $entry 2] getName] from chain $other\
+    ([format %.0f [expr {double($best_distance) / $::scan_dbu}]] um from its last flop)"
+}
+# The hook runs inside a procedure: the chains go through globals
+set ::scan_chains $chains
+set ::scan_domain $domain
+set ::scan_dbu $dbu
+for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
+  if {[good_count [lindex $::scan_chains $chain_index]] == 0} { borrow_end $chain_index }
+}
+set chains $::scan_chains
+
 set fixed {}
 foreach chain $chains {
   set end [expr {[llength $chain] - 1}]
