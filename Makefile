@@ -12,7 +12,7 @@ SIGNOFF_DIR := build/foyle_det/signoff
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := design.json $(DESIGN_FILES) constraints/foyle_det_flow.sdc flow/config.mk
 FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
-                    flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl
+                    flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl flow/layer_rc.tcl
 PLACE_INPUTS := flow/scan.tcl
 CTS_INPUTS := flow/route.mk flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/pre_global_route.tcl flow/fastroute.tcl
