@@ -7,3 +7,4 @@ run,commit,list_depth,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_
 04b,ca1d243,16,global route (0.5/0.35/0.1),not run,not run,not run,1 on Metal5 after 30 rounds (GRT-0116),not run,51647,746438,56.0,04_first_route.rst
 04c,ff40982,16,global route with repair (0.5/0.35/0.05; 60 rounds),-0.20 (flow report; -0.067 after repair),-1.61 (flow report),0.050 (flow),0 after 17 rounds,not run,51647,746438,,04_first_route.rst
 05,ff40982,16,detailed route (stopped at round 43),not run,not run,not run,0 (global route of 04c),4 router markers on Metal2 from round 24 to 43,51647,746438,,05_detailed_route.rst
+06,daa30ba,16,detailed route and sign-off (database of 04c; gated clock nets on the default rule),-2.736 (sign-off slow; flow report -1.87),-264.5 (sign-off slow),-0.191 (sign-off fast),0 (global route of 04c),0 router markers after 7 rounds; sign-off drc: see 06 record,51647,746438,57.4,06_routed_signoff.rst
