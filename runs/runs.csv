@@ -8,3 +8,4 @@ run,commit,list_depth,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_
 04c,ff40982,16,global route with repair (0.5/0.35/0.05; 60 rounds),-0.20 (flow report; -0.067 after repair),-1.61 (flow report),0.050 (flow),0 after 17 rounds,not run,51647,746438,,04_first_route.rst
 05,ff40982,16,detailed route (stopped at round 43),not run,not run,not run,0 (global route of 04c),4 router markers on Metal2 from round 24 to 43,51647,746438,,05_detailed_route.rst
 06,daa30ba,16,detailed route and sign-off (database of 04c; gated clock nets on the default rule),-2.736 (sign-off slow; flow report -1.87),-264.5 (sign-off slow),-0.191 (sign-off fast),0 (global route of 04c),0 router markers after 7 rounds; sign-off drc: see 06 record,51647,746438,57.4,06_routed_signoff.rst
+07,bbe6f16,16,RTL of a031be4 to GDS; fitted layer capacitance (resistance zero by fault); outline for 1.54x,-0.87 (flow report; test_mode port path),-9.34 (flow report),1235 hold endpoints (flow report),0 after global route,0 router markers after 5 rounds; sign-off not run,51807,744346,52.6,07_calibrated.rst
