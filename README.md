@@ -10,42 +10,50 @@ time with their side lobes, and reports each detection to the demodulator exactl
 IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist macros, for 110 MHz
 (revision `base`) and, by timing ECO, 115 MHz (revision `eco`).
 
-![Placed design, run 03](runs/03_placed.png)
+![Routed design, run 06](runs/06_routed.png)
 
-**The design is not signed off.** The first full pass takes the scanned netlist
-through the clock tree and global routing with no overflow (run 04). Detailed
-routing (run 05) came down to 4 markers on Metal2 by round 24 and held them to
-round 43, where it was stopped without a database, so the GDS and the whole
-sign-off run are still to come. `runs/05_detailed_route.rst` gives the cause and
-the fixes for the next pass; `signoff/pending` lists every open item. The 115 MHz
-ECO revision is not started.
+**The design is not signed off.** The first full pass is routed and has had one whole
+sign-off run in both modes at three corners (run 06, `runs/06_routed_signoff.rst`):
+SIGNOFF FAIL, with antenna (3 nets), drc (bank edges), slack (-2.74 ns setup, -0.19 ns
+hold), clocks and electrical open, and the passing checks failing only on pending rows
+that were stale then and are now removed. Run 07 (`runs/07_calibrated.rst`) rebuilt the
+current RTL on the larger outline with wire capacitances fitted to run 06's extraction:
+routed with no marker at 52.6% utilization, -0.87 ns in the flow's report; it has had
+no sign-off run. `signoff/pending` lists every open item. The 115 MHz ECO revision is
+not started.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | -0.20 ns worst setup slack, -1.61 ns total, in the flow's report at the end of global routing (flow constraints, propagated clocks; -0.067 ns right after repair) | run 04c, ff40982 |
+| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | sign-off: -2.736 ns setup (466 endpoints), -0.191 ns hold at fast | run 06, daa30ba |
+| | | flow's final report: -0.87 ns worst, -9.34 ns total (worst path from the test_mode port, held in sign-off's func mode) | run 07, bbe6f16 |
 | Core clock, eco | 115 MHz (8.695 ns) after ECO | not started | |
 | Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4 |
 | Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4 |
 | Cancel iteration | at most 24 cycles | 21 (dense case, 12 passers into a full list) | bench `dense`, a031be4 |
-| Size | about 32,000 cells | 51,647 logic cells at LIST_DEPTH 16 | run 03, 7489ff0 |
-| Utilization | 53% on the routed design | 55.8% after the clock tree and hold repair (56% in the flow's report) | run 04a, 524e514 |
-| Outline | about 1.6:1 | core 2,560.32 x 1,598.94 um (1.60:1), die 2,569.92 x 1,606.50 um | run 04c, ff40982 |
-| Global routing | no overflow | 0 after 17 rounds; Metal2 39%, Metal3 38%, Metal4 and Metal5 15% | run 04c, ff40982 |
-| Detailed routing | no marker | 4 Metal2 markers from round 24 to round 43, stopped | run 05, ff40982 |
-| Static IR drop | 3% per rail | not yet run on the real design | |
+| Size | about 32,000 cells | 51,807 logic cells at LIST_DEPTH 16 | run 07, a031be4 |
+| Utilization | 53% on the routed design | 52.6% (run 07, bbe6f16); 57.4% in run 06 on the smaller outline | run 07, bbe6f16 |
+| Outline | about 1.6:1 | core 2,662.08 x 1,663.20 um (1.60:1), die 2,671.68 x 1,670.76 um | run 07, bbe6f16 |
+| Global routing | no overflow | 0 (Metal2 37%, Metal3 35%, Metal4 and Metal5 12 to 13%) | run 07, bbe6f16 |
+| Detailed routing | no marker | 0 after 7 rounds (run 06) and after 5 rounds (run 07); sign-off drc of run 06: 688 M1.b, 24 NW.b1, 3 M5.b, 15 TopVia1 at bank edges | runs 06 and 07 |
+| Static IR drop | 3% per rail | 0.15% VDD, 0.11% VSS (sign-off, at the assumed TopMetal2 crossings) | run 06, daa30ba |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met on the placed design (floorplan check) | run 03 |
-| Clock tree | skew and insertion reported | 0.715 ns skew, 3.226 ns mean insertion (slow); 0.637 and 1.644 ns (fast) | run 04a, 524e514 |
+| Clock tree | skew and insertion reported | routed: 0.686 ns skew, 2.431 ns mean insertion (slow); 0.304 and 1.070 ns (fast) | run 06, daa30ba |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 | CI, a031be4 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI, a031be4 |
 
-The layout of run 04c was built from the RTL before commit a031be4, which states
-two registers of the cancellation that synthesis had folded into constants
-(`u_cancel.covered[5]` and `[6]`) as constants. Its netlist is unchanged in
-function: sign-off's rtl check (`--only rtl`) proved the globally routed netlist of
-run 04c equal to the RTL of commit a031be4, with 2 of 23,123 points on random
-cycles; the next pass rebuilds the layout from it.
+Run 06 routed the database of run 04c, synthesized before commit a031be4 (which states
+two constant registers of the cancellation as constants); sign-off's rtl check of run 06
+proved its routed netlist equal to the RTL of a031be4. Run 07 is built from that RTL.
+
+## RTL freeze
+
+The RTL is frozen at commit a031be4: 51,807 logic cells (744,346 um2 without buffers)
+at LIST_DEPTH 16. The outline at 53% utilization, taken from the routed design of run
+07 (52.6%: cells 1,128,684 um2 and macros 1,200,819 um2), is a core of 2,662.08 x
+1,663.20 um (4,427,571 um2) and a die of 2,671.68 x 1,670.76 um (4,463,736 um2).
+After freeze, an RTL change needs a reason from a report, a review or a failing test.
 
 LIST_DEPTH is 16, the setting nearest the planned 32,000 cells, and the
 specification's planned size is corrected to about 52,000 cells.
@@ -78,8 +86,11 @@ shift, clock tree and utilization on the routed design), `make early`,
 `make power-sources` (writes `signoff/power_sources.toml`, the assumed crossings
 of the chip's TopMetal2 straps every 150 um, from the grid), and
 `make check-floorplan-fault` and `make check-route-fault`, which show the checks
-failing on damaged copies. A stage is rebuilt when the content of its inputs
-changes. Results go to `build/foyle_det/base/`.
+failing on damaged copies, and `make image-final` (a picture of the routed GDS).
+`scripts/fit_layer_rc.py` writes `flow/layer_rc.tcl`, the flow's layer capacitances
+fitted to a routed design's extraction (run 06). A stage is rebuilt when the content of its inputs
+changes. Results go to `build/foyle_det/$(VARIANT)/` (default `base`), and
+`make signoff VARIANT=...` passes the variant to the sign-off configuration.
 
 Foyle-DET is one level with no hardened partitions, so flat timing across a
 hierarchy and the `levels` check do not apply.
