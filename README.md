@@ -68,7 +68,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 the RTL, the unit test of the time-reference synchronizer, the flow through
 legalized placement with the project's floorplan and scan check and
 `signoff run --early`, and the four-state Icarus simulation of the synthesized
-netlist. It took 20 minutes on a clean clone (commit a031be4).
+netlist. It took 16 minutes on a clean clone (commit 894a7d6; the later commits change only records, the README and signoff/pending).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS (several hours
 on 8 to 14 threads), then runs the whole `signoff run signoff/foyle_det.toml`, and
