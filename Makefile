@@ -102,6 +102,9 @@ route: $(RESULTS)/5_route.odb
 # Final database, report and GDS
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(LATE) do-finish
+	RESULTS=$(RESULTS) openroad -exit -no_init -threads $(NUM_CORES) scripts/final_timing.tcl > $(RUN_DIR)/reports/final_timing.txt 2>&1 \
+	  || { tail -20 $(RUN_DIR)/reports/final_timing.txt; exit 1; }
+	grep -E "^(Worst|Total|Slew|Capacitance)" $(RUN_DIR)/reports/final_timing.txt
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(LATE) do-gds
@@ -130,16 +133,19 @@ check-final-floorplan: $(RESULTS)/6_final.odb
 	RESULTS=$(RESULTS) DESIGN_FILE=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Sign-off: the whole flow to GDS, the whole sign-off run, and the project's own checks of what
-# it does not cover. Every step runs, and the target fails if any failed.
+# it does not cover, beside it. Every step runs, and the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/foyle_det
 signoff: $(RESULTS)/6_final.gds
-	@failed=""; \
+	@mkdir -p $(RUN_DIR)/checks; failed=""; start=$$(date +%s); \
+	{ signoff run signoff/foyle_det.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) \
+	    > $(RUN_DIR)/checks/signoff.log 2>&1; echo $$? > $(RUN_DIR)/checks/signoff.rc; } & \
 	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \
-	signoff run signoff/foyle_det.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-final-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-route || failed="$$failed route-checks"; \
 	tests/fourstate/run.sh $(RESULTS)/6_final.v || failed="$$failed fourstate"; \
-	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/*.log 2>/dev/null | tail -1; \
+	wait; tail -3 $(RUN_DIR)/checks/signoff.log; \
+	[ "$$(cat $(RUN_DIR)/checks/signoff.rc)" = 0 ] || failed="$$failed signoff"; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the GDS"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -19,6 +19,12 @@ create_clock -name tref_clk -period $tref_period [get_ports tref_clk]
 set_clock_uncertainty -setup 1.831 [get_clocks tref_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks tref_clk]
 
+# Test mode
+# test_mode is static in both sign-off modes (0 in func, 1 in shift) and only bypasses the reset
+# synchronizers, so the flow holds its functional value and repair spends nothing on it.
+# scan_en stays free, so that the shift paths get hold repair.
+set_case_analysis 0 [get_ports test_mode]
+
 # Gray count into the clk domain
 # The count changes one bit per tref_clk edge and each bit has its own two-flop synchronizer,
 # so the path needs only a bound of one clk period on its skew and no hold check.
@@ -40,6 +46,9 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
 set_load 0.020 [all_outputs]
 
+# Sign-off's fanout limit for the kit, on clocks too
+set_max_fanout 8 [current_design]
+
 # West edge, symbols and configuration
 set clk_outside [at_mean_arrival clk]
 set west_inputs [get_ports {in_valid in_config in_first in_data[*]}]
@@ -51,7 +60,7 @@ set east_outputs [get_ports {out_valid out_status out_data[*]}]
 set_output_delay {*}$clk_outside -max [expr {0.45 * $clk_period}] $east_outputs
 set_output_delay {*}$clk_outside -min 0.0 $east_outputs
 
-# South edge, clk domain, with scan_en and test_mode left free so that shift paths are repaired too
+# South edge, clk domain, with scan_en left free so that shift paths are repaired too
 set south_inputs [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set south_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $south_inputs
@@ -59,10 +68,10 @@ set_input_delay {*}$clk_outside -min 0.0 $south_inputs
 set_output_delay {*}$clk_outside -max [expr {0.45 * $clk_period}] $south_outputs
 set_output_delay {*}$clk_outside -min 0.0 $south_outputs
 
-# Scan controls into the tref_clk domain
-# scan_en and test_mode are static in every mode that sign-off times, and their clk-based budget
-# has no meaning at tref_clk registers, so the flow leaves these few paths untimed.
-set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks tref_clk]
+# Scan enable into the tref_clk domain
+# scan_en is static in every mode that sign-off times, and its clk-based budget has no meaning at
+# tref_clk registers, so the flow leaves these few paths untimed.
+set_false_path -from [get_ports scan_en] -to [get_clocks tref_clk]
 
 # South edge, tref_clk domain
 set tref_outside [at_mean_arrival tref_clk]

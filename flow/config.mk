@@ -29,7 +29,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Wire parasitics for estimates: the kit's, with each routing layer's capacitance fitted to the
 # extraction of run 06, whose Metal5 wires carry 0.20 fF/um against the kit's 0.086 (the grid's
-# Metal5 straps lie beside them), so that repair sees the loads of long nets on Metal5
+# Metal5 straps lie beside them), so that repair sees the loads of long nets on Metal5. Each
+# corner takes sign-off's factor on the nominal extraction (1.12 slow, 0.88 fast).
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 
 # Synthesis
@@ -50,7 +51,8 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/check_supply.tcl
 
 # Placement
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven, because the worst paths of run 06 were long control nets across the macro field
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan.tcl
@@ -59,6 +61,9 @@ export TNS_END_PERCENT = 100
 # Repair for the 0.35 ns of setup margin that the base revision needs
 export SETUP_SLACK_MARGIN = 0.35
 export HOLD_SLACK_MARGIN = 0.05
+# Repair slew and capacitance 20% inside the Liberty limits, which sign-off holds at every corner
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8

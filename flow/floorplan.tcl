@@ -43,15 +43,22 @@ set map_x [expr {$accumulate_x + $macro_width + $channel_width}]
 set east_x [expr {$map_x + $macro_width}]
 
 # Stack each column: flush with the north and south edges, back to back in the middle
+# The middle pair stands one row apart (3.78 um), since each bank's n-well reaches its edge and
+# the well rule NW.b1 needs 1.8 um of p-well between n-wells of different nets.
+set bank_gap 3.78
 set rows [list \
   [list [expr {$core_y1 - $macro_height}] R0] \
-  [list $core_mid MX] \
-  [list [expr {$core_mid - $macro_height}] R0] \
+  [list [expr {$core_mid + $bank_gap / 2}] MX] \
+  [list [expr {$core_mid - $bank_gap / 2 - $macro_height}] R0] \
   [list $core_y0 MX]]
 
-# Keep standard cells off the pin edge of each bank. The halo is symmetric in y, because the
-# database keeps one box, and only the pin edge gets a placement blockage.
-set halo 10.0
+# Keep standard cells off every bank edge
+# The pin edge gets 10 um for the pin escapes. The sides get 7.2 um, one routing cell: cells that
+# abut a bank break M1.b and NW.b1 against its edge metal and well, and their pins would land in a
+# routing cell that the bank leaves without Metal4 capacity (GRT-0116). The database keeps one halo
+# box, symmetric in y, so hard blockages mark the pin edge and the sides as well.
+set pin_keepout 10.0
+set side_keepout 7.2
 
 foreach column [list $accumulate $map] x [list $accumulate_x $map_x] label {ACC MAP} {
   foreach entry $column row $rows position {0 1 2 3} {
@@ -67,20 +74,29 @@ foreach column [list $accumulate $map] x [list $accumulate_x $map_x] label {ACC 
       [expr {double($x_dbu) / $dbu}] [expr {double($y_dbu) / $dbu}] $orientation]
 
     set box [$inst getBBox]
-    set halo_dbu [expr {round($halo * $dbu)}]
-    odb::dbBox_create $inst 0 $halo_dbu 0 $halo_dbu
+    set pin_dbu [expr {round($pin_keepout * $dbu)}]
+    set side_dbu [expr {round($side_keepout * $dbu)}]
+    odb::dbBox_create $inst $side_dbu $pin_dbu $side_dbu $pin_dbu
     if {$orientation eq "R0"} {
-      set keepout [list [$box xMin] [expr {[$box yMin] - $halo_dbu}] [$box xMax] [$box yMin]]
+      odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $pin_dbu}] [$box xMax] [$box yMin]
     } else {
-      set keepout [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo_dbu}]]
+      odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pin_dbu}]
     }
-    odb::dbBlockage_create $block {*}$keepout
+    odb::dbBlockage_create $block [expr {[$box xMin] - $side_dbu}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $side_dbu}] [$box yMax]
   }
+
+  # Block the gap between the middle pair
+  set x_dbu [expr {5 * round($x * $dbu / 5)}]
+  odb::dbBlockage_create $block [expr {$x_dbu - round($side_keepout * $dbu)}] \
+    [expr {round(($core_mid - $bank_gap / 2) * $dbu)}] \
+    [expr {$x_dbu + round(($macro_width + $side_keepout) * $dbu)}] \
+    [expr {round(($core_mid + $bank_gap / 2) * $dbu)}]
 }
 
 # West edge: lanes 0 and 1 at band A, lanes 2 and 3 at band B, controls between them
-set band_a [list [expr {$core_mid + $macro_height}] [expr {$core_y1 - $macro_height}]]
-set band_b [list [expr {$core_y0 + $macro_height}] [expr {$core_mid - $macro_height}]]
+set band_a [list [expr {$core_mid + $bank_gap / 2 + $macro_height}] [expr {$core_y1 - $macro_height}]]
+set band_b [list [expr {$core_y0 + $macro_height}] [expr {$core_mid - $bank_gap / 2 - $macro_height}]]
 
 # Spread a list of pins over a span of one edge
 proc place_edge_pins {names layer edge from to} {

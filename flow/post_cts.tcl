@@ -150,6 +150,25 @@ foreach entry $::bank_clock_pins {
   puts [format "%s/%s on %s, %+.3f ns from its capture flops, %.0f um away" $inst_name $pin_name {*}$leaf]
 }
 
+# Delay each scan input at its first flop
+# The chains' first flops sit far from the south edge on late leaves, and the ports' hold budget
+# counts from the mean arrival, so each scan_in gets one delay cell next to its flop before the
+# hold repair, which then adds what is still missing.
+foreach port [$block getBTerms] {
+  if {![string match {scan_in*} [$port getName]] || [$port getNet] eq "NULL"} continue
+  set net [$port getNet]
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} { lappend loads [$pin getInst]/[[$pin getMTerm] getName] }
+  }
+  if {[llength $loads] == 0} continue
+  lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
+  set index [regsub -all {\D} [$port getName] {}]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [$net getName] -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+    -buffer_name scan_in_delay_$index -net_name scan_in_delayed_$index
+  puts "Delay cell on [$port getName] at ([expr {double($x) / $::dbu}], [expr {double($y) / $::dbu}]) for [llength $loads] loads"
+}
+
 # Read the constraints again
 # The port budgets then count from the tree's mean arrival.
 set ::clock_tree_built 1

@@ -25,17 +25,3 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Bank clock pins detached: [llength $::bank_clock_pins]"
-
-# Keep cells off the banks' side edges
-# The floorplan's halos cover only the edges that face up and down. With no halo at the sides,
-# legalization packs tree buffers against a bank, and the global router then finds their pins in
-# a routing cell that the bank leaves without Metal4 capacity (GRT-0116). One routing cell of
-# 7.2 um on each side avoids that.
-set keepout [expr {round(7.2 * [$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
-  odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]
-}
-

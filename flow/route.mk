@@ -5,8 +5,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Clock tree
 # The tree builder's obstruction avoidance pushed buffers around the banks and left the east
 # strip 0.4 ns late, so it is turned off and legalization moves any buffer off a bank. Leaves
-# take at most 6 sinks, which leaves room on them for the banks' clock pins.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+# take at most 6 sinks, which leaves room on them for the banks' clock pins. Buffers stand 200 um
+# apart: at 100 um the path to the far corner of run 06 crossed 26 buf_16 stages (3.39 ns).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
                   -sink_clustering_size 6 -no_obstruction_aware
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 

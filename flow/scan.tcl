@@ -57,11 +57,25 @@ lappend chains [serpentine [dict get $flops tref_clk] 2]
 # The scan output then reads a known value once reset has acted, and no metastable flop drives
 # the next chain or the port. The last such flop of the chain moves to its end.
 #
-# A domain's reset net is the net of most loads within three cells of its reset synchronizer's
-# output (the synchronizer, the inverter and the test-mode bypass come before it), with the
-# buffers behind it. A flop that
+# A domain's reset net is the net of most loads within five cells of its reset synchronizer's
+# output (the synchronizer, the inverter, the test-mode bypass and placement's buffers come
+# before it), counting the loads behind its buffers, and it is taken with those buffers. A flop that
 # the reset clears has a D pin driven by a gate that reads that net; other synchronous clears,
 # which synthesis marks alike, are left out.
+proc tree_loads {net} {
+  set count 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set out [$inst findITerm X]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+      incr count [tree_loads [$out getNet]]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
 proc reset_net {pattern} {
   set frontier {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -72,7 +86,7 @@ proc reset_net {pattern} {
   if {[llength $frontier] == 0} { utl::error FLW 914 "No reset synchronizer matches $pattern." }
   set best ""
   set best_loads 0
-  for {set depth 0} {$depth < 3} {incr depth} {
+  for {set depth 0} {$depth < 5} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach load [$net getITerms] {
@@ -81,7 +95,7 @@ proc reset_net {pattern} {
         foreach output [$inst getITerms] {
           if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
           set out_net [$output getNet]
-          set loads [llength [$out_net getITerms]]
+          set loads [tree_loads $out_net]
           if {$loads > $best_loads} { set best $out_net; set best_loads $loads }
           lappend next $out_net
         }
@@ -100,7 +114,7 @@ proc reset_net {pattern} {
       if {$out_net ne "NULL" && $out_net ni $nets} { lappend nets $out_net }
     }
   }
-  puts "Reset net behind $pattern: [$best getName], [expr {$best_loads - 1}] loads, [llength $nets] nets with its buffers"
+  puts "Reset net behind $pattern: [$best getName], $best_loads loads, [llength $nets] nets with its buffers"
   return $nets
 }
 set ::reset_nets [concat [reset_net {u_reset_sync.u_sync.sync_out*}] [reset_net {u_timebase.u_reset_sync.u_sync.sync_out*}]]

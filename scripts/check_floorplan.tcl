@@ -78,10 +78,11 @@ set first [$block findInst [lindex $accumulate 0 1]]
 set macro_width [um [[$first getMaster] getWidth]]
 set macro_height [um [[$first getMaster] getHeight]]
 set accumulate_x [um [[$first getBBox] xMin]]
+set bank_gap 3.78
 set expected [list \
   [list [expr {$core_y1 - $macro_height}] R0] \
-  [list $core_mid MX] \
-  [list [expr {$core_mid - $macro_height}] R0] \
+  [list [expr {$core_mid + $bank_gap / 2}] MX] \
+  [list [expr {$core_mid - $bank_gap / 2 - $macro_height}] R0] \
   [list $core_y0 MX]]
 foreach column [list $accumulate $map] x [list $accumulate_x [expr {$accumulate_x + $macro_width + 80.0}]] label {ACC MAP} {
   foreach entry $column row $expected position {0 1 2 3} {
@@ -98,6 +99,8 @@ foreach column [list $accumulate $map] x [list $accumulate_x [expr {$accumulate_
 check [expr {$accumulate_x - $core_x0 > 100 && $core_x1 - ($accumulate_x + 2 * $macro_width + 80) > 100}] "west and east strips left open"
 
 # Keep-outs: no standard cell inside a halo
+# Each bank keeps 10 um on its pin edge and 7.2 um on its sides, and the middle pair of each
+# column stands at least 1.8 um apart (NW.b1).
 puts "Keep-outs"
 set halo_boxes {}
 foreach inst $banks {
@@ -109,12 +112,22 @@ foreach inst $banks {
   }
   set pins_south [expr {[$inst getOrient] eq "R0"}]
   set edge [expr {$pins_south ? [$halo yMin] : [$halo yMax]}]
-  check [expr {$edge >= 5 * $dbu}] "[$inst getName] halo [um $edge] um on its pin edge"
+  set side [expr {min([$halo xMin], [$halo xMax])}]
+  check [expr {$edge >= 10 * $dbu}] "[$inst getName] halo [um $edge] um on its pin edge"
+  check [expr {$side >= 7.2 * $dbu}] "[$inst getName] halo [um $side] um on its sides"
   if {$pins_south} {
     lappend halo_boxes [list [$box xMin] [expr {[$box yMin] - $edge}] [$box xMax] [$box yMin]]
   } else {
     lappend halo_boxes [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $edge}]]
   }
+  lappend halo_boxes [list [expr {[$box xMin] - $side}] [$box yMin] [$box xMin] [$box yMax]]
+  lappend halo_boxes [list [$box xMax] [$box yMin] [expr {[$box xMax] + $side}] [$box yMax]]
+}
+foreach column [list $accumulate $map] label {ACC MAP} {
+  set upper [[$block findInst [lindex $column 1 1]] getBBox]
+  set lower [[$block findInst [lindex $column 2 1]] getBBox]
+  set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
+  check [expr {$gap >= 1.8}] [format "%s1 and %s2 %.2f um apart" $label $label $gap]
 }
 set intruders 0
 foreach inst [$block getInsts] {

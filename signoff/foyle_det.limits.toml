@@ -82,3 +82,9 @@ max = 2048
 [[goal]]
 figure = "bench_max_cancel_cycles"
 max = 24
+
+# Die outline at 53% utilization, about 1.6:1, fixed at RTL freeze: 2,671.68 x 1,670.76 um
+[[goal]]
+figure = "die_area_um2"
+min = 4441000
+max = 4486000

@@ -12,6 +12,11 @@ synth = "build/foyle_det/$variant/results/1_2_yosys.v"
 odb = "build/foyle_det/$variant/results/6_final.odb"
 gds = "build/foyle_det/$variant/results/6_final.gds"
 
+# The kit's extra rules are left out, as a release run of over 10,000 cells does: in run 06 they
+# took most of the drc check's 17,075 s. make drc-extra runs them once on the final database.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
