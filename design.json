@@ -63,7 +63,8 @@
       "+case=core_reset",
       "+case=tref_reset",
       "+case=both_resets",
-      "+case=mixed"
+      "+case=mixed",
+      "+case=list_moves"
     ]
   },
   "spec": "doc/specification.rst",

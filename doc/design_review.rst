@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it, and
-reviewed a second time later. Each row is a fault shown on a concrete case, with the
-fix now in the specification and the test or run that covers it.
+The plan was checked before design work, from the requirements and the plan alone,
+by working concrete cases through it, and it was checked a second time later. Each
+row is a fault that a concrete case showed, with the fix now in the specification and
+the test or run that covers it.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,8 @@ Runs
        wrap
    * - ``core_reset``
      - ``rst_n`` alone during accumulation, scan and report output, beats in the
-       first cycles after release
+       first cycles after release, and once with ``test_mode`` at 1, where it
+       bypasses the synchronizer
    * - ``tref_reset``
      - ``tref_rst_n`` alone at seven clock phases, TS_INVALID set and cleared, a
        stretch in test mode
@@ -45,8 +46,16 @@ Runs
      - Both resets together at minimum length during report output
    * - ``mixed``
      - Random settings, gaps and configuration beats
+   * - ``list_moves``
+     - A double insert that moves an entry down two places in a short list,
+       re-evaluated peaks alone at the first and last frame positions of a row
+       and two bins below the pick, and a full list whose first pop leaves four
+       holes and whose second pick re-evaluates near ties at frame positions 4
+       and 9
 
-The nine runs take about 5 s together on the RTL with Verilator.
+The ten runs take 4.1 s together on the RTL with Verilator (``rtl_simulation_s``
+of ``signoff run signoff/foyle_det.toml --only design,bench`` on the RTL of
+a031be4).
 
 Other checks
 ------------
@@ -78,18 +87,115 @@ Coverage
 --------
 
 Sign-off's coverage check on commit a031be4 (CI) counts 985 of 985 lines and 319
-of 320 branches. The branch left is ``rtl/det_cancel.sv`` line 141, the clamp of
-the window's CAP to LIST_DEPTH: the ingress rejects a CAP above LIST_DEPTH, so the
-clamp cannot act. It is kept as a guard, and not excluded.
+of 320 branches, and so does ``signoff run signoff/foyle_det.toml --only coverage``
+with the ten runs above. The branch left is ``rtl/det_cancel.sv`` line 141, the
+clamp of the window's CAP to LIST_DEPTH: the ingress rejects a CAP above
+LIST_DEPTH, so the clamp cannot act. It is kept as a guard, and not excluded.
 
-Known surviving mutants
------------------------
+Mutants
+-------
 
-Mutation testing with the default draw catches 29 of 30 mutants over all modules and
-17 of 20 in control logic (CI on commit 7489ff0, and again on commit a031be4), and
-two other draws (seeds 2 and
-3, on the RTL before commit 7489ff0) passed both bars too. These survivors remain,
-each with the reason why no test catches it:
+Sign-off's mutants check draws 30 mutants over all modules and 20 in control
+logic. CI runs the default draw (``make ci-function``), and other draws are run by
+hand with ``--seed``. Every figure below comes from the RTL of commit a031be4. The
+runs with ten bench runs were made with ``signoff run signoff/foyle_det.toml --only
+mutants -j 4`` (and ``--seed 2`` or ``--seed 3``), each with its own ``--out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 16 16 16
+
+   * - Draw
+     - Bench
+     - All modules
+     - Control logic
+     - Result
+   * - default
+     - Nine runs (CI)
+     - 29 of 30
+     - 17 of 20
+     - pass
+   * - 2
+     - Nine runs
+     - 24 of 30
+     - 16 of 20
+     - fail (all modules)
+   * - 2
+     - Nine runs and an earlier ``list_moves``, without the third pick of L2 and
+       the near ties of L3
+     - 28 of 30
+     - 16 of 20
+     - pass
+   * - 3
+     - As the row above
+     - 27 of 30
+     - 19 of 20
+     - pass
+   * - default
+     - Ten runs, as listed above
+     - 29 of 30
+     - 17 of 20
+     - pass
+   * - 2
+     - Ten runs
+     - 28 of 30
+     - 16 of 20
+     - pass
+   * - 3
+     - Ten runs
+     - 30 of 30
+     - 20 of 20
+     - pass
+
+Earlier draws on the RTL before commit 7489ff0 (the default draw and seeds 2 and 3)
+passed both bars as well, with other survivors, among them a lost reset of
+``u_cand.valid`` and two control mutants in the list's hole search and merge. The
+current RTL draws none of them, and they were not analysed.
+
+On the frozen RTL seed 2 failed the bar over all modules with the nine runs.
+``list_moves`` was written for its survivors (windows L1 to L3 in
+``model/gen_cases.py``), and ``core_reset`` was extended for one survivor of seed
+3. These mutants are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Draw, number
+     - Mutant
+     - Caught by
+   * - 2, 3
+     - ``det_cand`` reads ``valid`` of place 7 instead of place 3 when place 5
+       takes the entry two places above it
+     - ``list_moves``, window L1: a pair inserted above four entries, whose
+       weakest entry is lost
+   * - 2, 17
+     - ``det_cand`` counts two holes among places 8 to 13 only when one lies in
+       8 to 11 and the other in 12 to 13
+     - ``list_moves``, window L3: after the first pop, places 8 to 11 hold two
+       holes and no place above them, so the last entry is copied and the list
+       overflows
+   * - 2, 22
+     - ``det_cancel`` does not insert a passer at frame position 10 that is the
+       first of its row
+     - ``list_moves``, window L2: the pick at offset 3 loses its peak at d + 3
+   * - 2, 27
+     - ``det_cancel`` drops bit 14 of the energy of a passer at frame position 1
+     - ``list_moves``, window L2: the peak at d - 3 has energy 20,000
+   * - 3, 12
+     - ``det_reset_sync`` never asserts the core reset in test mode
+     - ``core_reset``: settings and window number after a reset in test mode
+   * - 3, 16
+     - ``det_cancel`` clears bit 6 of the upper-left neighbour of frame position 9
+     - ``list_moves``, window L3: a near tie passes wrongly and overflows the list
+   * - 3, 30
+     - ``det_cancel`` reads frame row b + 2, word 2, from the wrong bin
+     - ``list_moves``, window L2: the peak two bins below the third pick is lost
+   * - 3, 90
+     - The clock gate of frame row b + 2, word 2, in ``det_cancel`` is inverted
+     - As for 3, 30
+
+These survivors remain, each with the reason why no test catches it:
 
 .. list-table::
    :header-rows: 1
@@ -97,20 +203,42 @@ each with the reason why no test catches it:
 
    * - Mutant
      - Reason
-   * - Lost reset of ``u_cand.valid``
-     - No insert, pop or read of the list happens before ``win_done``, which clears
-       the list
-   * - ``u_cancel.cancel_cycles[0]`` stuck at 0
+   * - ``u_cancel.cancel_cycles[0]`` stuck at 0 (default)
      - CANCEL_CYCLES is bounded by the specification but not defined exactly, so no
        specification-based check sees an odd count turned even
-   * - ``det_accum`` held-sum load condition stuck at 1
+   * - ``det_report`` stores a pick in place 12 whenever COUNT is 12 (default)
+     - Between picks place 12 then loads the twelfth pick again. It is sent only
+       after a thirteenth pick, whose own load comes last.
+   * - ``det_accum`` held-sum load condition stuck at 1 (default)
      - The bank's read data cannot change between an even beat and its odd beat
-   * - Lost reset of ``u_ingress.lane_valid``
+   * - Lost reset of ``u_ingress.lane_valid`` (default)
      - Every consumer of the flag is reset at the next edge, and reset lasts 32 edges
    * - ``det_cancel`` cap limit above LIST_DEPTH (seed 2)
      - The ingress rejects a CAP above LIST_DEPTH, so the arm is unreachable
-   * - Reset path in test mode (seed 3)
-     - No stimulus resets the core while ``test_mode`` is 1
-   * - Two control mutants in the rebuilt list's hole search and merge, and three
-       further survivors of seed 2
-     - Not analysed yet
+   * - ``scan_en`` inverted at the clock gate of the ingress results (seed 2)
+     - With ``scan_en`` at 0 the gate is always open, so WIN_* copy the closing
+       registers in every cycle instead of at the done pulse. Those registers
+       change only when a window completes, at least 8,192 cycles after the one
+       before and long after its last word, so every value that is read is the
+       same. After a core reset nothing reads WIN_* before the next done pulse.
+   * - A_REN of map bank 0 held at 1 during writes (seed 2)
+     - The macro then shows the written word on A_DOUT after a write instead of
+       the last one read. No read of a bank is issued in a cycle that writes it,
+       since dumps, scan reads and the cancellation's reads and writes never
+       overlap, so the captured word is never selected.
+   * - ``pick_triple`` loaded on the inverted condition (seed 2)
+     - It is loaded in every cycle but the one after the pick, so it takes the
+       new pick one cycle late from ``pick_energy``, which holds. It is first
+       used eight cycles after the pick.
+   * - ``cap_reached`` not cleared at ``scan_done`` (seed 2)
+     - The last decision of every window's cancellation writes CAP_REACHED before
+       the status word leaves
+   * - ``det_time_sync`` advances on a sample that differs from the previous one
+       (seed 2)
+     - The synchronizer then accepts a Gray successor that is seen for one cycle.
+       In RTL simulation all bits of a time-reference reset land in the same
+       cycle, so the top-level testbench cannot make such a sample, and
+       TIMESTAMP stays within its range. The unit test catches it: on a copy of
+       ``det_time_sync.sv`` with this change, run with the unit testbench under
+       Icarus, it reports 6 errors and FAIL det_time_sync. Sign-off counts only
+       benches of the top, so the draw still lists it as a survivor.

@@ -651,15 +651,34 @@ def case_core_reset(b):
     # C6 at reset values apart from the window length
     c5.pull(count=200)
     Traffic(b, scene()).pull()
+
+    # Reset the core in test mode once C6's words are out, where rst_n reaches the flops
+    # without its synchronizer. Switch test mode only while the reset is inactive.
+    b.idle(model.REPORT_LATENCY + b.list_depth + TAIL)
+    b.config(model.ADDR_THRESHOLD, 0x90)
+    b.config(model.ADDR_CAP, 2)
+    b.idle(4)
+    b.test_mode = 1
+    b.idle(4)
+    b.hold_reset(core=model.MIN_CORE_RESET)
+    b.idle(model.MIN_CORE_RESET + 8)
+    b.test_mode = 0
+    b.idle(4)
+    b.config(model.ADDR_WINDOW, 8)
+
+    # C7 at reset values again
+    Traffic(b, scene()).pull()
     b.tail()
 
 
 def check_core_reset(expected, depth):
-    c2, c4, c6 = expected.windows
+    c2, c4, c6, c7 = expected.windows
     assert c2.words_sent == 0, "window C2 should be dropped by the reset"
     assert c4.words_sent == 3 and len(c4.result.reports) >= 4
-    assert c6.number == 0 and c6.settings.cap == depth and c6.result.reports
-    assert c6.settings.threshold == model.THRESHOLD_RESET
+    for record in (c6, c7):
+        assert record.number == 0 and record.settings.cap == depth and record.result.reports
+        assert record.settings.threshold == model.THRESHOLD_RESET
+    assert len(c7.result.reports) > 2
 
 
 def tref_phase_line(line, phase, period=9.09, tref_period=61.035, offset=1.001):
@@ -775,6 +794,86 @@ def check_mixed(expected, depth):
     assert any(record.aborts for record in expected.windows)
 
 
+SHORT_SINGLES = {(1, 20): 10000, (1, 60): 11000, (1, 100): 12000, (1, 140): 13000}
+SHORT_PAIR = {(3, 36): 20000, (3, 39): 20500}
+EDGE_PEAKS = [((4, 63), 60000, (4, 66), 40000), ((11, 160), 59000, (11, 157), 20000)]
+EDGE_BELOW = ((9, 201), 57000, (11, 204), 35000)
+FULL_PICK = (7, 100)
+TIE_PICK = (9, 202)
+
+
+def exact_scene(b, window, energies):
+    table = square_table()
+    cells = {cell: exact_cell(b.rng, value, window, table) for cell, value in energies.items()}
+    return cell_scene(b.rng, window, cells, background=6)
+
+
+def full_list_cells(depth):
+    """Exactly depth candidates. The first pick's region holds the entries ranked 3,
+    depth - 5 and depth - 4, so its pop leaves four holes, and the re-evaluation puts
+    those three back with a fourth cell that the footprint uncovers, which fills the list.
+    The second pick re-evaluates two cells, at frame positions 4 and 9, that stay 10 below
+    their upper-left neighbours, the two weakest entries, whose bit 6 is set. A wrong pass
+    of either cell would overflow the list."""
+    b0, d0 = FULL_PICK
+    b1, d1 = TIE_PICK
+    ranked = {1: TIE_PICK, 3: (b0, d0 + 3), depth - 5: (b0 - 2, d0 - 3),
+              depth - 4: (b0 - 2, d0 + 1), depth - 2: (b1 - 3, d1 + 2), depth - 1: (b1 + 1, d1 - 3)}
+    delays = [delay for delay in range(20, 256, 30) if abs(delay - d1) > 12]
+    others = [(bin_, delay) for delay in delays for bin_ in (0, 2, 12, 14)]
+    cells = {FULL_PICK: 60000, (b0 + 1, d0 + 1): 31000, (b0 + 2, d0 + 1): 25000,
+             (b1 + 1, d1 + 1): 31000, (b1 + 2, d1 + 1): 25000}
+    for rank in range(1, depth):
+        cell = ranked[rank] if rank in ranked else others.pop(0)
+        cells[cell] = 58000 - 1000 * (rank - 1)
+    ties = (((b1 + 1, d1 - 3), (b1 + 2, d1 - 2)), ((b1 - 3, d1 + 2), (b1 - 2, d1 + 3)))
+    for upper, lower in ties:
+        assert cells[upper] & 0x40
+        cells[lower] = cells[upper] - 10
+    return cells
+
+
+def case_list_moves(b):
+    b.prologue()
+
+    # L1: four lone peaks, then a stronger pair at delays 4j and 4j + 3, inserted in one
+    # cycle, which moves the weakest entry down two places. No later pick finds it again.
+    Traffic(b, exact_scene(b, 8, {**SHORT_SINGLES, **SHORT_PAIR})).pull()
+
+    # L2: picks at delay offsets 3 and 0 of a map word, each with a weaker peak three delays
+    # away in its bin, which the re-evaluation finds alone at the last frame position of its
+    # row, or first at the first position. The second peak's energy has bit 14 set. A
+    # third pick finds a peak two bins below it at frame position 8, which no other pick
+    # re-evaluates.
+    edge = {}
+    for pick, pick_energy, peak, peak_energy in EDGE_PEAKS + [EDGE_BELOW]:
+        edge[pick] = pick_energy
+        edge[peak] = peak_energy
+    Traffic(b, exact_scene(b, 8, edge)).pull()
+
+    # L3: a full list whose first pop leaves holes that compaction closes in two cycles, and
+    # near ties at frame positions 4 and 9 in the second pick's region
+    Traffic(b, exact_scene(b, 8, full_list_cells(b.list_depth))).pull()
+    b.tail()
+
+
+def check_list_moves(expected, depth):
+    short, edge, full = expected.windows
+    reports = sorted((bin_, delay) for delay, bin_, _ in short.result.reports)
+    assert reports == sorted({**SHORT_SINGLES, **SHORT_PAIR}), reports
+    reports = [(bin_, delay, value) for delay, bin_, value in edge.result.reports]
+    for pick, pick_energy, peak, peak_energy in EDGE_PEAKS + [EDGE_BELOW]:
+        assert (*pick, pick_energy) in reports and (*peak, peak_energy) in reports, reports
+    assert len(reports) == 6, reports
+    assert [step.passers for step in edge.result.iterations[:3]] == [1, 1, 1]
+    first = full.result.iterations[0]
+    assert full.result.candidates == depth and not full.result.overflow
+    assert first.pick[:2] == FULL_PICK and first.listed_before_insert == depth - 4
+    assert first.passers == 4 and first.dropped == 0
+    second = full.result.iterations[1]
+    assert second.pick[:2] == TIE_PICK and second.passers == 2 and second.dropped == 0
+
+
 CASES = {
     "workload": (case_workload, check_workload),
     "config": (case_config, check_config),
@@ -785,6 +884,7 @@ CASES = {
     "tref_reset": (case_tref_reset, check_tref_reset),
     "both_resets": (case_both_resets, check_both_resets),
     "mixed": (case_mixed, check_mixed),
+    "list_moves": (case_list_moves, check_list_moves),
 }
 
 
