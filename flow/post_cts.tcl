@@ -150,6 +150,12 @@ foreach entry $::bank_clock_pins {
   puts [format "%s/%s on %s, %+.3f ns from its capture flops, %.0f um away" $inst_name $pin_name {*}$leaf]
 }
 
+# Read the constraints again
+# The port budgets then count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
 # Delay each scan input at its first flop
 # The chains' first flops sit far from the south edge on late leaves, and the ports' hold budget
 # counts from the mean arrival, so each scan_in gets one delay cell next to its flop before the
@@ -168,11 +174,6 @@ foreach port [$block getBTerms] {
     -buffer_name scan_in_delay_$index -net_name scan_in_delayed_$index
   puts "Delay cell on [$port getName] at ([expr {double($x) / $::dbu}], [expr {double($y) / $::dbu}]) for [llength $loads] loads"
 }
-
-# Read the constraints again
-# The port budgets then count from the tree's mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
