@@ -58,6 +58,28 @@ After freeze, an RTL change needs a reason from a report, a review or a failing 
 LIST_DEPTH is 16, the setting nearest the planned 32,000 cells, and the
 specification's planned size is corrected to about 52,000 cells.
 
+### Cell counts
+
+The 51,807 logic cells above are `scripts/synth_summary.py`'s count of Yosys's
+statistics for the synthesized netlist (run 07, RTL of a031be4): gates, flops, clock
+gates and delay cells, without buffers and tie cells. Sign-off's figure
+`synth_cells` (107,928 in run 06) counts every standard cell of the flow's netlist
+`1_2_yosys.v`. Run 06's netlist, synthesized before a031be4, holds 44,689 gates,
+6,840 flops, 66 clock gates, 52 delay cells, 56,279 buffers and 2 tie cells, which
+is 51,647 logic cells by the project's count. Sign-off's own `logic_cells` of that
+run, which leaves out the delay cells, is 51,595.
+
+The buffers come from the `buffer -c` step of ABC's area script (`ABC_AREA = 1`),
+which buffers nets against the clock period. None reaches the layout: with
+`REMOVE_ABC_BUFFERS = 1` the floorplan step deletes them (`Removed 56331 buffers` in
+run 06's floorplan log, the buffers and the delay cells) and placement buffers the
+nets again. Yosys maps every constant to one tie-high and one tie-low cell. The
+tie-high net reaches 7,360 pins, mostly the unused RESET_B pin of each flop (every
+flop of the kit has an asynchronous reset, and the design resets synchronously), and
+the tie-low net 1,145 pins, mostly the banks' unused BIST inputs. The floorplan step
+gives each pin its own tie cell (8,505 in run 06), which neither synthesis figure
+counts.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
