@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image image-final clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds closure views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image image-final clean FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -110,16 +110,29 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(LATE) do-gds
 gds: $(RESULTS)/6_final.gds
 
-# Hand-off views, with each Liberty view written in a session of its own corner
-VIEWS := $(RUN_DIR)/views
-views: $(RESULTS)/6_final.gds
-	$(LATE) CORNERS=slow do-generate_abstract
-	$(LATE) CORNERS=fast do-generate_abstract
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/foyle_det.lef \
-	  $(RESULTS)/foyle_det_slow.lib $(RESULTS)/foyle_det_fast.lib constraints/foyle_det_func.sdc \
-	  constraints/foyle_det_shift.sdc $(VIEWS)/
-	ls -l $(VIEWS)
+# Closure rounds on the routed database
+# Each round sizes and buffers on the extraction of the database before it (flow/closure/),
+# then routes incrementally through flow/eco.tcl. The closed database is the base revision's.
+CLOSED := build/foyle_det/$(VARIANT)_closed
+CLOSED_RESULTS := $(CLOSED)/results
+CLOSURE = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/route.mk FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_FILES="$(DESIGN_FILES)" NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT)_closed \
+  WORK_HOME=$(CURDIR)/$(CLOSED) RESULTS_DIR=$(CURDIR)/$(CLOSED_RESULTS) LOG_DIR=$(CURDIR)/$(CLOSED)/logs \
+  REPORTS_DIR=$(CURDIR)/$(CLOSED)/reports OBJECTS_DIR=$(CURDIR)/$(RUN_DIR)/objects
+$(CLOSED_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/closure/round1.tcl
+	@mkdir -p $(CLOSED_RESULTS)
+	$(CLOSURE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=closure1 \
+	  ECO_INPUT=$(CURDIR)/$(RESULTS)/6_final.odb ECO_PARASITICS=$(CURDIR)/$(RESULTS)/parasitics \
+	  ECO_ROUND_SCRIPT=$(CURDIR)/flow/closure/round1.tcl ECO_SDC=$(CURDIR)/constraints/foyle_det_func.sdc \
+	  ECO_PERIOD=9.090
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(CLOSED_RESULTS)/
+$(CLOSED_RESULTS)/6_final.gds: $(CLOSED_RESULTS)/6_1_fill.odb
+	$(CLOSURE) do-6_report do-gds
+	RESULTS=$(CLOSED_RESULTS) openroad -exit -no_init -threads $(NUM_CORES) scripts/final_timing.tcl > $(CLOSED)/reports/final_timing.txt 2>&1 \
+	  || { tail -20 $(CLOSED)/reports/final_timing.txt; exit 1; }
+	grep -E "^(Worst|Total|Slew|Capacitance)" $(CLOSED)/reports/final_timing.txt
+closure: $(CLOSED_RESULTS)/6_final.gds
 
 # Feed points of the drop analysis, from the floorplan's grid (committed, with this generator)
 power-sources: $(RESULTS)/2_floorplan.odb
@@ -129,22 +142,27 @@ check-power-sources: $(RESULTS)/2_floorplan.odb
 	diff signoff/power_sources.toml $(RUN_DIR)/power_sources.toml || { echo "signoff/power_sources.toml is not the grid's: run make power-sources"; exit 1; }
 
 # The floorplan check on the routed database
-check-final-floorplan: $(RESULTS)/6_final.odb
-	RESULTS=$(RESULTS) DESIGN_FILE=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# The checks of the routed design read the closed database unless CHECKED names another results folder
+CHECKED ?= $(CLOSED_RESULTS)
+check-final-floorplan:
+	RESULTS=$(CHECKED) DESIGN_FILE=$(CHECKED)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Sign-off: the whole flow to GDS, the whole sign-off run, and the project's own checks of what
-# it does not cover, beside it. Every step runs, and the target fails if any failed.
+# Sign-off: the whole flow to GDS and its closure rounds, the whole sign-off run, the project's own
+# checks of what it does not cover, and the 115 MHz revision's rounds and sign-off, side by side.
+# Every step runs, and the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/foyle_det
-signoff: $(RESULTS)/6_final.gds
+signoff: $(CLOSED_RESULTS)/6_final.gds
 	@mkdir -p $(RUN_DIR)/checks; failed=""; start=$$(date +%s); \
-	{ signoff run signoff/foyle_det.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) \
+	{ signoff run signoff/foyle_det.toml -D variant=$(VARIANT)_closed -j $(NUM_CORES) --out $(SIGNOFF_OUT) \
 	    > $(RUN_DIR)/checks/signoff.log 2>&1; echo $$? > $(RUN_DIR)/checks/signoff.rc; } & \
+	{ $(MAKE) --no-print-directory eco-signoff > $(RUN_DIR)/checks/eco.log 2>&1; echo $$? > $(RUN_DIR)/checks/eco.rc; } & \
 	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \
 	$(MAKE) --no-print-directory check-final-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-route || failed="$$failed route-checks"; \
-	tests/fourstate/run.sh $(RESULTS)/6_final.v || failed="$$failed fourstate"; \
+	tests/fourstate/run.sh $(CLOSED_RESULTS)/6_final.v || failed="$$failed fourstate"; \
 	wait; tail -3 $(RUN_DIR)/checks/signoff.log; \
 	[ "$$(cat $(RUN_DIR)/checks/signoff.rc)" = 0 ] || failed="$$failed signoff"; \
+	tail -3 $(RUN_DIR)/checks/eco.log; [ "$$(cat $(RUN_DIR)/checks/eco.rc)" = 0 ] || failed="$$failed eco"; \
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the GDS"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -152,15 +170,15 @@ signoff: $(RESULTS)/6_final.gds
 # Checks of the routed design, run on what the flow left, with a damaged copy for each
 check-route: check-scan check-clock-tree check-utilization
 check-scan:
-	RESULTS=$(RESULTS) scripts/scan_shift.sh
+	RESULTS=$(CHECKED) scripts/scan_shift.sh
 check-clock-tree:
-	RESULTS=$(RESULTS) NUM_CORES=$(NUM_CORES) scripts/check_clock_tree.sh
+	RESULTS=$(CHECKED) NUM_CORES=$(NUM_CORES) scripts/check_clock_tree.sh
 check-utilization:
-	RESULTS=$(RESULTS) openroad -exit -no_init scripts/check_utilization.tcl
+	RESULTS=$(CHECKED) openroad -exit -no_init scripts/check_utilization.tcl
 check-route-fault:
-	RESULTS=$(RESULTS) scripts/scan_shift_fault.sh
-	RESULTS=$(RESULTS) NUM_CORES=$(NUM_CORES) scripts/check_clock_tree_fault.sh
-	RESULTS=$(RESULTS) scripts/check_utilization_fault.sh
+	RESULTS=$(CHECKED) scripts/scan_shift_fault.sh
+	RESULTS=$(CHECKED) NUM_CORES=$(NUM_CORES) scripts/check_clock_tree_fault.sh
+	RESULTS=$(CHECKED) scripts/check_utilization_fault.sh
 
 # Checks of the placed design
 check-floorplan: $(RESULTS)/3_place.odb
@@ -195,3 +213,6 @@ ci: ci-function ci-flow
 
 clean:
 	rm -rf $(RUN_DIR)/results $(RUN_DIR)/logs $(RUN_DIR)/reports $(RUN_DIR)/objects $(STAMPS)
+
+# The 115 MHz revision and the hand-off views
+include flow/eco.mk

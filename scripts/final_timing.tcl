@@ -13,12 +13,15 @@ dict for {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
+file mkdir $results/parasitics
+set slow_spef $results/parasitics/slow_1p08V_125C.spef
+set fast_spef $results/parasitics/fast_1p32V_m40C.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $results/6_final_slow.spef
+write_spef $slow_spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $results/6_final_fast.spef
-read_spef -corner slow $results/6_final_slow.spef
-read_spef -corner fast $results/6_final_fast.spef
+write_spef $fast_spef
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
 
 # Time the functional mode with the built tree
 set ::clock_tree_built 1

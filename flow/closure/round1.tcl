@@ -1,0 +1,10 @@
+# Closure round 1 of the base revision
+
+# Repair slew and capacitance on the extracted nets
+# Nets that cross a stack of banks detour around it, since the banks block Metal1 to Metal4
+# and Metal5 runs east to west, so placement's estimate of them is short.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Repair setup, then hold
+repair_timing -setup -setup_margin 0.35 -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap -verbose
+repair_timing -hold -hold_margin 0.05 -verbose

@@ -1,0 +1,171 @@
+# Foyle-DET timing ECO round
+
+source $::env(SCRIPTS_DIR)/util.tcl
+set results $::env(RESULTS_DIR)
+set round_script $::env(ECO_ROUND_SCRIPT)
+puts "ECO round [file rootname [file tail $round_script]] on $::env(ECO_INPUT)"
+
+# Read both corners and the previous database
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# Read the functional mode at the ECO period
+# The tree is built, so the port budgets count from its mean arrival at the registers.
+set ::clock_tree_built 1
+set ::env(CLK_PERIOD) $::env(ECO_PERIOD)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Record every cell and the pins of every signal net
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins {}
+  foreach pin [$net getITerms] { lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }
+  dict set net_pins [$net getName] [lsort $pins]
+}
+
+# Keep flops, clock gates, macros and the clock tree out of reach
+# Registers stay as they are, so that flop count, scan order and the tree's sinks cannot change.
+set held {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [string match sg13g2_slgcp* [$master getName]]} {
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend held $net
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { lappend held [$pin getInst] }
+  }
+}
+foreach object $held { $object setDoNotTouch 1 }
+puts "Cells and clock nets held by dont_touch: [llength $held]"
+
+# Free the fill and load the guides
+# The router's database callbacks crash (signal 11 in addDirtyNet) on the first pin swap unless
+# the guides are loaded before the edits.
+remove_fillers
+if {![grt::have_routes]} {
+  utl::error FLW 953 "$::env(ECO_INPUT) holds no global routing guides."
+}
+
+# Annotate sign-off's parasitics of the previous database
+# Sign-off extracts its slow corner at maximum and its fast corner at minimum RC, so each flow
+# corner takes the file of its own. The resizer estimates the nets that it changes from placement.
+estimate_parasitics -placement
+foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+  set spef $::env(ECO_PARASITICS)/$file
+  if {![file exists $spef]} {
+    utl::error FLW 951 "Sign-off parasitics $spef are missing."
+  }
+  read_spef -corner $corner $spef
+}
+puts "Before the round"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Apply the round's edits
+source $round_script
+
+puts "After the edits (changed nets estimated)"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+foreach object $held { $object setDoNotTouch 0 }
+
+# Find the cells that the round added, resized or moved
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    dict set changed $name $inst
+  }
+}
+puts "Cells added, resized or moved by the edits: [dict size $changed]"
+
+# Legalize only the changed cells
+# Every other cell is locked around the legalizer, then set back to its own status, so that only
+# new and resized cells move.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set status {}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]]} continue
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
+check_placement
+
+# Start incremental global routing from the database's guides
+# It starts only after the edits, because with the guides loaded the resizer builds its buffer
+# trees from them and stops with RSZ-0074 on the routed database.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+set_routing_layers -signal Metal2-Metal5
+global_route -start_incremental
+
+# Rip up every net whose pins changed or moved
+set ripped {}
+dict for {name inst} $changed {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ripped [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins {}
+  foreach pin [$net getITerms] { lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} { dict set ripped $name $net }
+}
+dict for {name net} $ripped {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  grt::add_net_to_route $net
+}
+puts "Nets to route again: [dict size $ripped]"
+
+# Finish incremental global routing
+global_route -end_incremental
+
+# Route, then repair antennas with up to three more passes
+set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+detailed_route {*}$route_args
+for {set pass 1} {$pass <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  utl::error FLW 952 "The round left unrouted nets."
+}
+
+# Write the database for the final report and GDS
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
+file copy -force $results/6_1_fill.sdc $results/6_final.sdc
