@@ -34,20 +34,18 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [lsort $pins]
 }
 
-# Keep flops, clock gates, macros and the clock tree out of reach
-# Registers stay as they are, so that flop count, scan order and the tree's sinks cannot change.
+# Keep the clock tree out of reach
+# Only clock nets and the tree's buffers are held. A dont_touch on a flop, gate or bank would stop the
+# resizer from buffering any net that reaches one of its pins (RSZ-3006), and the repairs never
+# remove a flop or change a scan connection.
 set held {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential] || [string match sg13g2_slgcp* [$master getName]]} {
-    lappend held $inst
-  }
-}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   lappend held $net
   foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} { lappend held [$pin getInst] }
+    if {[$pin isOutputSignal] && [string match sg13g2_buf* [[[$pin getInst] getMaster] getName]]} {
+      lappend held [$pin getInst]
+    }
   }
 }
 foreach object $held { $object setDoNotTouch 1 }

@@ -1,11 +1,12 @@
-run,commit,list_depth,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_area_um2,utilization_pct,record
-01,67a3d3d,32,detailed placement (before repair),-28.575,-18731.062,-0.261,618 (21% of tiles; placer estimate),not run,61214,825037,52.6,01_trial_place.rst
-02,3ed471e,32,detailed placement (before repair),-6.283,-5567.777,-0.264,473 (21% of tiles; placer estimate),not run,57917,803771,53.0,02_list_rebuilt.rst
-03,7489ff0,16,detailed placement (before repair),-3.988,-392.542,-0.253,664 (22% of tiles; placer estimate),not run,51647,746438,53.0,03_pipelined.rst
-03r,7489ff0,16,placement with timing repair,-0.067,-0.102,-0.003,664 (22% of tiles; placer estimate),not run,51647,746438,53.0,03_pipelined.rst
-04a,524e514,16,global route (flow derates 0.65/0.5/0.15; stopped),+0.002 (after tree; placement parasitics),not run,0.050 (flow),330 after 25 rounds (not converging),not run,51647,746438,56.0,04_first_route.rst
-04b,ca1d243,16,global route (0.5/0.35/0.1),not run,not run,not run,1 on Metal5 after 30 rounds (GRT-0116),not run,51647,746438,56.0,04_first_route.rst
-04c,ff40982,16,global route with repair (0.5/0.35/0.05; 60 rounds),-0.20 (flow report; -0.067 after repair),-1.61 (flow report),0.050 (flow),0 after 17 rounds,not run,51647,746438,,04_first_route.rst
-05,ff40982,16,detailed route (stopped at round 43),not run,not run,not run,0 (global route of 04c),4 router markers on Metal2 from round 24 to 43,51647,746438,,05_detailed_route.rst
-06,daa30ba,16,detailed route and sign-off (database of 04c; gated clock nets on the default rule),-2.736 (sign-off slow; flow report -1.87),-264.5 (sign-off slow),-0.191 (sign-off fast),0 (global route of 04c),0 router markers after 7 rounds; sign-off drc: see 06 record,51647,746438,57.4,06_routed_signoff.rst
-07,bbe6f16,16,RTL of a031be4 to GDS; fitted layer capacitance (resistance zero by fault); outline for 1.54x,-0.87 (flow report; test_mode port path),-9.34 (flow report),1235 hold endpoints (flow report),0 after global route,0 router markers after 5 rounds; sign-off not run,51807,744346,52.6,07_calibrated.rst
+run,commit,list_depth,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_area_um2,utilization_pct,record,flow_wns_ns,signoff_wns_ns
+01,67a3d3d,32,detailed placement (before repair),-28.575,-18731.062,-0.261,618 (21% of tiles; placer estimate),not run,61214,825037,52.6,01_trial_place.rst,,
+02,3ed471e,32,detailed placement (before repair),-6.283,-5567.777,-0.264,473 (21% of tiles; placer estimate),not run,57917,803771,53.0,02_list_rebuilt.rst,,
+03,7489ff0,16,detailed placement (before repair),-3.988,-392.542,-0.253,664 (22% of tiles; placer estimate),not run,51647,746438,53.0,03_pipelined.rst,,
+03r,7489ff0,16,placement with timing repair,-0.067,-0.102,-0.003,664 (22% of tiles; placer estimate),not run,51647,746438,53.0,03_pipelined.rst,,
+04a,524e514,16,global route (flow derates 0.65/0.5/0.15; stopped),+0.002 (after tree; placement parasitics),not run,0.050 (flow),330 after 25 rounds (not converging),not run,51647,746438,56.0,04_first_route.rst,,
+04b,ca1d243,16,global route (0.5/0.35/0.1),not run,not run,not run,1 on Metal5 after 30 rounds (GRT-0116),not run,51647,746438,56.0,04_first_route.rst,,
+04c,ff40982,16,global route with repair (0.5/0.35/0.05; 60 rounds),-0.20 (flow report; -0.067 after repair),-1.61 (flow report),0.050 (flow),0 after 17 rounds,not run,51647,746438,,04_first_route.rst,,
+05,ff40982,16,detailed route (stopped at round 43),not run,not run,not run,0 (global route of 04c),4 router markers on Metal2 from round 24 to 43,51647,746438,,05_detailed_route.rst,,
+06,daa30ba,16,detailed route and sign-off (database of 04c; gated clock nets on the default rule),-2.736 (sign-off slow; flow report -1.87),-264.5 (sign-off slow),-0.191 (sign-off fast),0 (global route of 04c),0 router markers after 7 rounds; sign-off drc: see 06 record,51647,746438,57.4,06_routed_signoff.rst,-1.87 (nominal report),-2.736
+07,bbe6f16,16,RTL of a031be4 to GDS; fitted layer capacitance (resistance zero by fault); outline for 1.54x,-0.87 (flow report; test_mode port path),-9.34 (flow report),1235 hold endpoints (flow report),0 after global route,0 router markers after 5 rounds; sign-off not run,51807,744346,52.6,07_calibrated.rst,-0.87 (nominal report; no wire resistance),not run
+08,a46cc50,16,RTL of a031be4 to GDS and whole sign-off; bank keep-outs; corner-scaled parasitics; timing-driven placement,-1.495 (sign-off slow),-3.045 (sign-off slow),-0.163 (sign-off slow; -0.072 fast),0 after global route,0 router markers after 5 rounds; sign-off drc clean (extra rules not run),51807,744346,53.0,08_floorplan_and_correlation.rst,-1.495 (scripts/final_timing.tcl; nominal report -0.79),-1.4946

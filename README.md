@@ -10,42 +10,41 @@ time with their side lobes, and reports each detection to the demodulator exactl
 IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist macros, for 110 MHz
 (revision `base`) and, by timing ECO, 115 MHz (revision `eco`).
 
-![Routed design, run 06](runs/06_routed.png)
+![Routed design, run 08](runs/08_routed.png)
 
-**The design is not signed off.** The first full pass is routed and has had one whole
-sign-off run in both modes at three corners (run 06, `runs/06_routed_signoff.rst`):
-SIGNOFF FAIL, with antenna (3 nets), drc (bank edges), slack (-2.74 ns setup, -0.19 ns
-hold), clocks and electrical open, and the passing checks failing only on pending rows
-that were stale then and are now removed. Run 07 (`runs/07_calibrated.rst`) rebuilt the
-current RTL on the larger outline with wire capacitances fitted to run 06's extraction:
-routed with no marker at 52.6% utilization, -0.87 ns in the flow's report; it has had
-no sign-off run. `signoff/pending` lists every open item. The 115 MHz ECO revision is
-not started.
+**The design is not signed off.** Run 08 (`runs/08_floorplan_and_correlation.rst`)
+rebuilt the frozen RTL with keep-outs on every bank edge, the macro straps inside the
+banks, corner-scaled parasitics and timing-driven placement, and had one whole
+sign-off run: SIGNOFF FAIL with 24 checks passed. The DRC deck (without the extra
+rules) and the antenna check ran clean, and lvs, ir, equiv and rtl pass. Open are
+slack (-1.495 ns setup on 12 endpoints, -0.163 ns hold), clocks (two ingress port
+registers 1.19 ns from the mean, one clock pin at 285 ps), electrical (22 slew and 4
+capacitance pins, fanout at two gated subtree roots, five scan_out ports without a
+buffer) and the recorded figures. `make closure` repairs the routed database on its
+extraction; its first round is recorded in `runs/08_closure.rst`. The 115 MHz ECO
+rounds are scripted and were tried on run 07, not yet on a signed-off base.
+`signoff/pending` lists every open item.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | sign-off: -2.736 ns setup (466 endpoints), -0.191 ns hold at fast | run 06, daa30ba |
-| | | flow's final report: -0.87 ns worst, -9.34 ns total (worst path from the test_mode port, held in sign-off's func mode) | run 07, bbe6f16 |
-| Core clock, eco | 115 MHz (8.695 ns) after ECO | not started | |
+| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | sign-off: -1.495 ns setup (12 endpoints, -3.045 ns total), -0.163 ns hold at slow, -0.072 ns at fast | run 08, a46cc50 |
+| Flow against sign-off | about 50 ps | -1.495 ns (`scripts/final_timing.tcl`) against -1.4946 ns | run 08, a46cc50 |
+| Core clock, eco | 115 MHz (8.695 ns) after ECO, at most 3% of cells changed | trial on run 07: -1.763 to -0.480 ns in one round, 309 cells changed by sign-off's count | trial, 41faeeb |
 | Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4 |
 | Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4 |
 | Cancel iteration | at most 24 cycles | 21 (dense case, 12 passers into a full list) | bench `dense`, a031be4 |
 | Size | about 32,000 cells | 51,807 logic cells at LIST_DEPTH 16 | run 07, a031be4 |
-| Utilization | 53% on the routed design | 52.6% (run 07, bbe6f16); 57.4% in run 06 on the smaller outline | run 07, bbe6f16 |
-| Outline | about 1.6:1 | core 2,662.08 x 1,663.20 um (1.60:1), die 2,671.68 x 1,670.76 um | run 07, bbe6f16 |
-| Global routing | no overflow | 0 (Metal2 37%, Metal3 35%, Metal4 and Metal5 12 to 13%) | run 07, bbe6f16 |
-| Detailed routing | no marker | 0 after 7 rounds (run 06) and after 5 rounds (run 07); sign-off drc of run 06: 688 M1.b, 24 NW.b1, 3 M5.b, 15 TopVia1 at bank edges | runs 06 and 07 |
-| Static IR drop | 3% per rail | 0.15% VDD, 0.11% VSS (sign-off, at the assumed TopMetal2 crossings) | run 06, daa30ba |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met on the placed design (floorplan check) | run 03 |
-| Clock tree | skew and insertion reported | routed: 0.686 ns skew, 2.431 ns mean insertion (slow); 0.304 and 1.070 ns (fast) | run 06, daa30ba |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 | CI, a031be4 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI, a031be4 |
-
-Run 06 routed the database of run 04c, synthesized before commit a031be4 (which states
-two constant registers of the cancellation as constants); sign-off's rtl check of run 06
-proved its routed netlist equal to the RTL of a031be4. Run 07 is built from that RTL.
+| Utilization | 53% on the routed design | 53.0% (sign-off's cell area, 1,148,000 um2, and the banks over the core) | run 08, a46cc50 |
+| Outline | about 1.6:1, die 4,441,000 to 4,486,000 um2 | core 2,662.08 x 1,663.20 um (1.60:1), die 2,671.68 x 1,670.76 um (4,463,700 um2) | run 08, a46cc50 |
+| Global routing | no overflow | 0 (Metal2 34%, Metal3 35%, Metal4 12%, Metal5 13%) | run 08, a46cc50 |
+| DRC | no marker | router: 0 after 5 rounds; sign-off deck: 0 (extra rules not run, density not checked) | run 08, a46cc50 |
+| Antenna | no violation | 0 | run 08, a46cc50 |
+| Static IR drop | 3% per rail | 0.124% VDD, 0.127% VSS (sign-off, at the assumed TopMetal2 crossings) | run 08, a46cc50 |
+| Power | reported | 80.4 mW (sign-off, typical) | run 08, a46cc50 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (default draw); seed 2: 28 of 30; seed 3: 30 of 30 | 4b42936 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4b42936 |
 
 ## RTL freeze
 
@@ -90,29 +89,48 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 the RTL, the unit test of the time-reference synchronizer, the flow through
 legalized placement with the project's floorplan and scan check and
 `signoff run --early`, and the four-state Icarus simulation of the synthesized
-netlist. It took 16 minutes on a clean clone (commit 894a7d6; the later commits change only records, the README and signoff/pending).
+netlist. It took 19 minutes on a clean clone of commit 41faeeb, beside two layout runs
+on the same machine.
 
-`make signoff` rebuilds everything from a clean checkout to the GDS (several hours
-on 8 to 14 threads), then runs the whole `signoff run signoff/foyle_det.toml`, and
-the project's own checks of what sign-off does not judge: the feed points of the
-drop analysis against the grid, the floorplan check on the routed database, scan
-shift through every chain, the clock tree's skew and the banks' clock offsets,
-utilization, and the four-state simulation of the final netlist. It fails if any
-of them fails; only the sign-off command's SIGNOFF PASS counts as signed off. It
-does not run in CI.
+`make signoff` rebuilds everything from a clean checkout: the flow to the GDS, the
+closure rounds on the routed database (`make closure`, into
+`build/foyle_det/base_closed/`), and the 115 MHz ECO rounds on the closed database
+(`make eco`). It then runs, side by side, the whole `signoff run
+signoff/foyle_det.toml` on the closed base, the project's own checks of what
+sign-off does not judge (the feed points of the drop analysis against the grid, the
+floorplan check on the routed database, scan shift through every chain, the clock
+tree's skew and the banks' clock offsets, utilization, and the four-state simulation
+of the final netlist), and `make eco-signoff` (the whole sign-off of the ECO
+revision with `signoff/foyle_det_eco.toml`, the ECO's cell count against 3% of the
+base's standard cells, and scan shift). It fails if any of them fails; only the
+sign-off command's SIGNOFF PASS counts as signed off. It does not run in CI, and it
+has not yet been run from a clean checkout: run 08's flow took about 2.5 hours on 8
+threads and its whole sign-off run 31 minutes on 8.
+
+The kit's extra DRC rules are left out of both configurations (`[decks] extra_rules
+= false`), as a release run of over 10,000 cells does, because they took most of
+run 06's 4.7-hour sign-off run. They have not yet been run on the final base
+database.
 
 Other targets: `make synth`, `make floorplan`, `make place` (placement with
-timing repair), `make cts`, `make grt`, `make route`, `make final`, `make gds`,
+timing repair), `make cts`, `make grt`, `make route`, `make final` (with
+`scripts/final_timing.tcl`, which extracts the routed design as sign-off does and
+times each corner with its own capacitance factor), `make gds`, `make closure`,
+`make eco`, `make eco-count` and `make eco-count-fault`, `make views` (GDS, LEF,
+Liberty at slow, typical and fast, netlists with and without supply pins, SPEF per
+corner and SDC per mode, for each revision),
 `make check-floorplan`, `make check-final-floorplan`, `make check-route` (scan
-shift, clock tree and utilization on the routed design), `make early`,
+shift, clock tree and utilization on the routed design; `CHECKED=` names another
+results folder), `make early`,
 `make power-sources` (writes `signoff/power_sources.toml`, the assumed crossings
 of the chip's TopMetal2 straps every 150 um, from the grid), and
 `make check-floorplan-fault` and `make check-route-fault`, which show the checks
 failing on damaged copies, and `make image-final` (a picture of the routed GDS).
 `scripts/fit_layer_rc.py` writes `flow/layer_rc.tcl`, the flow's layer capacitances
-fitted to a routed design's extraction (run 06). A stage is rebuilt when the content of its inputs
-changes. Results go to `build/foyle_det/$(VARIANT)/` (default `base`), and
-`make signoff VARIANT=...` passes the variant to the sign-off configuration.
+fitted to a routed design's extraction (run 06), scaled for each corner. A stage is
+rebuilt when the content of its inputs changes. Results go to
+`build/foyle_det/$(VARIANT)/` (default `base`), and `make signoff VARIANT=...` passes
+the variant to the sign-off configuration.
 
 Foyle-DET is one level with no hardened partitions, so flat timing across a
 hierarchy and the `levels` check do not apply.
