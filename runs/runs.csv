@@ -10,3 +10,4 @@ run,commit,list_depth,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_
 06,daa30ba,16,detailed route and sign-off (database of 04c; gated clock nets on the default rule),-2.736 (sign-off slow; flow report -1.87),-264.5 (sign-off slow),-0.191 (sign-off fast),0 (global route of 04c),0 router markers after 7 rounds; sign-off drc: see 06 record,51647,746438,57.4,06_routed_signoff.rst,-1.87 (nominal report),-2.736
 07,bbe6f16,16,RTL of a031be4 to GDS; fitted layer capacitance (resistance zero by fault); outline for 1.54x,-0.87 (flow report; test_mode port path),-9.34 (flow report),1235 hold endpoints (flow report),0 after global route,0 router markers after 5 rounds; sign-off not run,51807,744346,52.6,07_calibrated.rst,-0.87 (nominal report; no wire resistance),not run
 08,a46cc50,16,RTL of a031be4 to GDS and whole sign-off; bank keep-outs; corner-scaled parasitics; timing-driven placement,-1.495 (sign-off slow),-3.045 (sign-off slow),-0.163 (sign-off slow; -0.072 fast),0 after global route,0 router markers after 5 rounds; sign-off drc clean (extra rules not run),51807,744346,53.0,08_floorplan_and_correlation.rst,-1.495 (scripts/final_timing.tcl; nominal report -0.79),-1.4946
+09,41faeeb,16,trial ECO round 1 at 8.695 ns on a copy of run 07 (timing frozen goals equiv rtl only),-0.480 (sign-off slow; start -1.763),-1.136 (sign-off slow),-0.521 (sign-off fast),not run,0 router markers,51807,744346,,09_eco_trial.rst,not run,-0.480

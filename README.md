@@ -21,8 +21,11 @@ slack (-1.495 ns setup on 12 endpoints, -0.163 ns hold), clocks (two ingress por
 registers 1.19 ns from the mean, one clock pin at 285 ps), electrical (22 slew and 4
 capacitance pins, fanout at two gated subtree roots, five scan_out ports without a
 buffer) and the recorded figures. `make closure` repairs the routed database on its
-extraction; its first round is recorded in `runs/08_closure.rst`. The 115 MHz ECO
-rounds are scripted and were tried on run 07, not yet on a signed-off base.
+extraction: its first round closed setup and hold in estimate (+0.179 ns) with 133
+cells, but the incremental route left 38 shorts on the banks' Metal5 straps and wrote
+no database (`runs/08_closure.rst`), so run 08's figures are the best base result. The 115 MHz ECO
+rounds are scripted and were tried on run 07 (`runs/09_eco_trial.rst`), not yet on a
+signed-off base, and release 1.0 is not made.
 `signoff/pending` lists every open item.
 
 ## Targets and results
@@ -31,7 +34,7 @@ rounds are scripted and were tried on run 07, not yet on a signed-off base.
 |---|---|---|---|
 | Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | sign-off: -1.495 ns setup (12 endpoints, -3.045 ns total), -0.163 ns hold at slow, -0.072 ns at fast | run 08, a46cc50 |
 | Flow against sign-off | about 50 ps | -1.495 ns (`scripts/final_timing.tcl`) against -1.4946 ns | run 08, a46cc50 |
-| Core clock, eco | 115 MHz (8.695 ns) after ECO, at most 3% of cells changed | trial on run 07: -1.763 to -0.480 ns in one round, 309 cells changed by sign-off's count | trial, 41faeeb |
+| Core clock, eco | 115 MHz (8.695 ns) after ECO, at most 3% of cells changed | trial on run 07: -1.763 to -0.480 ns in one round, 309 cells changed by sign-off's count (bound 3%: 2,290 of run 08's 76,341 cells) | run 09, 41faeeb |
 | Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4 |
 | Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4 |
 | Cancel iteration | at most 24 cycles | 21 (dense case, 12 passers into a full list) | bench `dense`, a031be4 |
