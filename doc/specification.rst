@@ -239,6 +239,15 @@ output word between clock edges. Clock gates are open while the reset is active.
 In ``test_mode`` the reset synchronizers are bypassed so that the reset ports
 reach the flip-flops directly.
 
+The clock tree is built after placement with its buffers 200 um apart on Metal3 to
+Metal5. The banks' clock pins are taken off the tree before it is built and each is then
+hung on the leaf whose arrival is nearest the mean arrival at the flip-flops that
+capture that bank's read data, because the read path is the longest in the block and
+a bank clocked late loses the difference from it. The banks' early clock offset is
+therefore zero by design. In run 08 the eight banks lie between 0.036 ns early and
+0.068 ns late against their capture flip-flops (placement parasitics, slow corner).
+Port registers more than 150 ps from the clock's mean arrival move to a nearer leaf.
+
 Every flip-flop is a scan flip-flop. Chains 0 to 7 are in the clk domain and chain 8
 in the ``tref_clk`` domain, so no chain crosses clocks. Clock gates are
 sg13g2_slgcp_1 behind ``det_clock_gate``, with the scan enable on their test
@@ -276,7 +285,17 @@ flush with the north edge, ACC3 and MAP3 with the south edge, and the middle pai
 back to back on the core's centre line, so that each band faces two pin edges.
 The west strip takes 32% of the width left over by the two columns and the
 channel, and the east strip, which holds scan, list, cancellation and report,
-takes the rest. Every bank has a 10 um keep-out on its pin edge.
+takes the rest.
+
+Every bank has a 10 um keep-out on its pin edge, for the pin escapes, and 7.2 um on
+its sides. The side figure is one routing cell: cells that abut a bank break the
+Metal1 spacing (M1.b, 0.18 um) and the well spacing (NW.b1, 1.8 um) against its edge
+shapes, and pins next to the bank fall in a routing cell that the bank leaves without
+Metal4. The middle pair of each column stands one row (3.78 um) apart, the smallest
+row-aligned gap above NW.b1's 1.8 um, since each bank's n-well reaches its edge. The
+banks' Metal5 straps end inside the banks, and the TopMetal1 straps take the offset
+that leaves each of them farthest from a bank's side edge (11.76 um in run 08), so that
+no TopVia1 array is cut by a strap end.
 
 The in_data bits of lanes 0 and 1 enter the west edge at the height of band A and
 those of lanes 2 and 3 at band B. The out_* pins are on the east edge. ``clk``
