@@ -78,3 +78,28 @@ The closure round (``make closure``, ``flow/closure/round1.tcl``) repairs slew,
 capacitance, setup and hold on the routed database with the extracted parasitics,
 then routes the changed nets again. The port-register skew, the subtree fanout and the
 scan_out buffers need changes to the tree stage and are not in that round.
+
+Own checks
+----------
+
+On run 08's routed database (``make check-final-floorplan check-route
+CHECKED=build/foyle_det/base/results``, ``tests/fourstate/run.sh``):
+
+- Floorplan: passed, utilization 53.0%, every bank's halo 10.0 um on its pin edge and
+  7.2 um on its sides, the middle pairs 3.78 um apart, no cell inside a halo.
+- Scan shift: all nine chains flushed with no mismatch (848 and 849 flops in clk, 49
+  in tref_clk).
+- Four-state simulation of 6_final.v: passed.
+- Clock tree: the first call stopped (``slow is not the name of a scene``), because
+  the layer file now names both flow corners and the check opens one. The check now
+  takes only its own corner's lines; it then passed at both corners. Slow: 6,791 clk
+  registers at 1.526 to 2.076 ns (mean 1.843, skew 0.551 ns), banks 0.001 to 0.027 ns
+  from their capture flops, port registers at most 0.259 ns from the mean. Fast:
+  0.669 to 0.911 ns (skew 0.242 ns), port registers at most 0.116 ns from the mean.
+  These arrivals do not match sign-off's (mean 2.82 ns at slow, and
+  u_ingress.win_timestamp[19] at 4.013 ns): the check extracts with the nominal rules
+  and no corner factor, and its register set leaves out that port register's branch.
+  The difference is not resolved, so the check's port-register figures are not a
+  substitute for sign-off's clocks check.
+- The new floorplan items (side halos, middle gap) were not shown failing on a damaged
+  database; the fault script damages a bank's orientation only.

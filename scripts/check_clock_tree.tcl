@@ -18,13 +18,21 @@ if {![file exists $design_file]} {
 }
 
 # Open the database at one corner, so that no arrival mixes corners
+define_corners $corner
 foreach library [dict get $libraries $corner] {
-  read_liberty $platform/lib/$library
+  read_liberty -corner $corner $platform/lib/$library
 }
 puts "Reading $design_file at the $corner corner"
 read_db $design_file
 set ::env(PLATFORM_DIR) $platform
-source [file dirname [info script]]/../flow/layer_rc.tcl
+
+# Take the flow's wire parasitics for this corner only
+set rc_file [open [file dirname [info script]]/../flow/layer_rc.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp -- {-corner (\S+)} $line -> line_corner] && $line_corner ne $corner} continue
+  eval $line
+}
+close $rc_file
 set ::clock_tree_built 1
 read_sdc constraints/foyle_det_func.sdc
 set_propagated_clock [all_clocks]
