@@ -97,9 +97,8 @@ CHECKED=build/foyle_det/base/results``, ``tests/fourstate/run.sh``):
   from their capture flops, port registers at most 0.259 ns from the mean. Fast:
   0.669 to 0.911 ns (skew 0.242 ns), port registers at most 0.116 ns from the mean.
   These arrivals do not match sign-off's (mean 2.82 ns at slow, and
-  u_ingress.win_timestamp[19] at 4.013 ns): the check extracts with the nominal rules
-  and no corner factor, and its register set leaves out that port register's branch.
-  The difference is not resolved, so the check's port-register figures are not a
-  substitute for sign-off's clocks check.
+  u_ingress.win_timestamp[19] at 4.013 ns). The check extracts with the nominal rules
+  and no corner factor, which explains part of it; the cause of the rest is not found,
+  so the check's port-register figures are no substitute for sign-off's clocks check.
 - The new floorplan items (side halos, middle gap) were not shown failing on a damaged
   database; the fault script damages a bank's orientation only.
