@@ -92,7 +92,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 the RTL, the unit test of the time-reference synchronizer, the flow through
 legalized placement with the project's floorplan and scan check and
 `signoff run --early`, and the four-state Icarus simulation of the synthesized
-netlist. It took 19 minutes on a clean clone of commit 41faeeb, beside two layout runs
+netlist. It took 19 minutes on a clean clone of commit 32aad6f, beside other runs
 on the same machine.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS, the
