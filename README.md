@@ -46,6 +46,8 @@ signed-off base, and release 1.0 is not made.
 | Antenna | no violation | 0 | run 08, a46cc50 |
 | Static IR drop | 3% per rail | 0.124% VDD, 0.127% VSS (sign-off, at the assumed TopMetal2 crossings) | run 08, a46cc50 |
 | Power | reported | 80.4 mW (sign-off, typical) | run 08, a46cc50 |
+| Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | sign-off: one pin at 285 ps, two ingress port registers 1.19 ns from the mean (slow); own check: skew 0.551 ns slow and 0.242 ns fast, banks within 0.027 ns of their capture flops | run 08, a46cc50 |
+| Scan | every chain shifts | 9 chains flushed, no mismatch; no chain ends on a borrowed flop | run 08, a46cc50 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (default draw); seed 2: 28 of 30; seed 3: 30 of 30 | 4b42936 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4b42936 |
 
