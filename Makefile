@@ -15,7 +15,7 @@ FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fas
                     flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl flow/layer_rc.tcl
 PLACE_INPUTS := flow/scan.tcl
 CTS_INPUTS := flow/route.mk flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS := flow/pre_global_route.tcl flow/fastroute.tcl
+ROUTE_INPUTS := flow/pre_global_route.tcl flow/fastroute.tcl flow/bank_routing.tcl
 DRT_INPUTS := flow/detail_route.mk flow/pre_detail_route.tcl
 SETTINGS := CLK_PERIOD=$(CLK_PERIOD) PLACE_DENSITY=$(PLACE_DENSITY) DESIGN_FILES=$(DESIGN_FILES)
 
@@ -151,9 +151,11 @@ check-final-floorplan:
 # checks of what it does not cover, and the 115 MHz revision's rounds and sign-off, side by side.
 # Every step runs, and the target fails if any failed.
 SIGNOFF_OUT ?= build/signoff/foyle_det
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: $(CLOSED_RESULTS)/6_final.gds
 	@mkdir -p $(RUN_DIR)/checks; failed=""; start=$$(date +%s); \
-	{ signoff run signoff/foyle_det.toml -D variant=$(VARIANT)_closed -j $(NUM_CORES) --out $(SIGNOFF_OUT) \
+	{ signoff run signoff/foyle_det.toml -D variant=$(VARIANT)_closed -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(RUN_DIR)/checks/signoff.log 2>&1; echo $$? > $(RUN_DIR)/checks/signoff.rc; } & \
 	{ $(MAKE) --no-print-directory eco-signoff > $(RUN_DIR)/checks/eco.log 2>&1; echo $$? > $(RUN_DIR)/checks/eco.rc; } & \
 	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \

@@ -118,6 +118,7 @@ check_placement
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
+source [file join [file dirname [info script]] bank_routing.tcl]
 set_routing_layers -signal Metal2-Metal5
 global_route -start_incremental
 

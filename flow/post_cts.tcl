@@ -26,22 +26,213 @@ proc clock_root {net} {
 }
 
 # Record each leaf: root, driver position, sinks, mean arrival
-set ::leaves {}
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-  dict lappend leaf_arrivals [[$clock getNet] getName] [clock_arrival $clock]
-}
-dict for {name arrivals} $leaf_arrivals {
-  set net [$block findNet $name]
-  set x ""
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} { lassign [[$pin getInst] getLocation] x y }
+proc collect_leaves {} {
+  set ::leaves {}
+  set leaf_arrivals {}
+  foreach inst [$::block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    dict lappend leaf_arrivals [[$clock getNet] getName] [clock_arrival $clock]
   }
-  if {$x eq ""} continue
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  dict set ::leaves $name [list [clock_root $net] $x $y [expr {[llength [$net getITerms]] - 1}] $mean]
+  dict for {name arrivals} $leaf_arrivals {
+    set net [$::block findNet $name]
+    set x ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { lassign [[$pin getInst] getLocation] x y }
+    }
+    if {$x eq ""} continue
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set ::leaves $name [list [clock_root $net] $x $y [expr {[llength [$net getITerms]] - 1}] $mean]
+  }
 }
+
+# Walk the clock networks from the clock ports through buffers and gates
+proc clock_tree_nets {} {
+  set todo {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [$::block findBTerm [get_full_name $source]]
+      if {$port ne "NULL" && [$port getNet] ne "NULL"} { lappend todo [$port getNet] }
+    }
+  }
+  set found {}
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] } elseif {[$pin isInputSignal]} { lappend loads $pin }
+    }
+    dict set found [$net getName] [list $net $driver $loads]
+    foreach load $loads {
+      set master [[[$load getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set next [[[$load getInst] findITerm X] getNet]
+      } elseif {[string match sg13g2_slgcp* $master] && [[$load getMTerm] getName] eq "CLK"} {
+        set next [[[$load getInst] findITerm GCLK] getNet]
+      } else continue
+      if {$next ne "NULL"} { lappend todo $next }
+    }
+  }
+  return $found
+}
+
+# Split every clock net of more than 8 loads
+# The kit's fanout limit of 8 holds on the tree too. The tree builder left the roots of two gated
+# subtrees of run 08 driving 32 and 16 buffers. Their loads go in groups of at most 8, by position,
+# each behind a new buffer of the driver's master at the group's centre.
+proc split_clock_nets {} {
+  set nets {}
+  dict for {name entry} [clock_tree_nets] {
+    lassign $entry net driver loads
+    if {$driver ne "" && [llength $loads] > 8} { lappend nets [list $net $driver $loads] }
+  }
+  set added 0
+  foreach entry $nets {
+    lassign $entry net driver loads
+    set master [$driver getMaster]
+    if {[string match sg13g2_slgcp* [$master getName]]} { set master [[ord::get_db] findMaster sg13g2_buf_16] }
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set placed {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      if {!$found} { lassign [[$load getInst] getLocation] x y }
+      lappend placed [list $x $y $load]
+    }
+    # Columns by x, then rows by y within each column
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set placed [lsort -integer -index 0 $placed]
+    set per_column [expr {int(ceil(double([llength $placed]) / $columns))}]
+    set index 0
+    for {set column 0} {$column < $columns} {incr column} {
+      set slice [lsort -integer -index 1 [lrange $placed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+      for {set first 0} {$first < [llength $slice]} {incr first 8} {
+        set group [lrange $slice $first [expr {$first + 7}]]
+        set sx 0; set sy 0
+        foreach item $group { incr sx [lindex $item 0]; incr sy [lindex $item 1] }
+        set name "[$driver getName]_split_$index"
+        set buffer [odb::dbInst_create $::block $master $name]
+        set new_net [odb::dbNet_create $::block "[$net getName]_split_$index"]
+        $new_net setSigType CLOCK
+        $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+        foreach item $group {
+          set load [lindex $item 2]
+          $load disconnect
+          $load connect $new_net
+        }
+        incr index
+        incr added
+      }
+    }
+    puts [format "Clock net %s: %d loads split over %d buffers" [$net getName] [llength $loads] $index]
+  }
+  puts "Clock nets over fanout 8: [llength $nets], buffers added: $added"
+  global_connect
+}
+split_clock_nets
+estimate_parasitics -placement
+collect_leaves
+
+# Balance the gated branches against the free tree
+# The tree builder builds each clock gate's subtree on its own and hangs the gate on a leaf, so a
+# gated branch arrives late by its own depth: run 08 had the ingress window registers, port
+# registers on a gated branch, 1.19 ns after the mean at slow in sign-off (limit 0.5 ns), and hold
+# misses into them. Each gate whose flops lie more than 150 ps from the clock's mean moves to the
+# net of its own tree, within 400 um and with room under the fanout limit, whose arrival brings its
+# flops nearest the mean.
+proc subtree_flop_arrivals {net} {
+  set arrivals {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend todo [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_*df* $master] && [[$pin getMTerm] getName] eq "CLK"} {
+        lappend arrivals [clock_arrival $pin]
+      }
+    }
+  }
+  return $arrivals
+}
+proc balance_gates {} {
+  set tree [clock_tree_nets]
+  set moved 0
+  set gates 0
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[string match sg13g2_*df* [[$inst getMaster] getName]]} { lappend arrivals [get_property $pin arrival_max_rise] }
+    }
+    if {![llength $arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set source [$::block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+    set root [[$source getNet] getName]
+    # Candidate nets: buffered nets of this clock's free tree with room for one more load
+    set candidates {}
+    dict for {name entry} $tree {
+      lassign $entry net driver loads
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+      if {[llength $loads] >= 8 || [clock_root $net] ne $root} continue
+      lassign [$driver getLocation] x y
+      set arrival [get_property [sta::find_pin "[$driver getName]/X"] arrival_max_rise]
+      lappend candidates [list $net $x $y $arrival]
+    }
+    dict for {name entry} $tree {
+      lassign $entry net driver loads
+      foreach load $loads {
+        set gate [$load getInst]
+        if {![string match sg13g2_slgcp* [[$gate getMaster] getName]] || [[$load getMTerm] getName] ne "CLK"} continue
+        if {[clock_root $net] ne $root} continue
+        set flops [subtree_flop_arrivals [[$gate findITerm GCLK] getNet]]
+        if {![llength $flops]} continue
+        incr gates
+        set offset [expr {[tcl::mathop::+ {*}$flops] / [llength $flops] - $mean}]
+        if {abs($offset) <= 0.150} continue
+        set gate_arrival [clock_arrival $load]
+        set target [expr {$gate_arrival - $offset}]
+        lassign [$gate getLocation] gx gy
+        set best ""
+        foreach candidate $candidates {
+          lassign $candidate cnet x y arrival
+          if {$cnet eq $net} continue
+          set distance [expr {double(abs($x - $gx) + abs($y - $gy)) / $::dbu}]
+          if {$distance > 400} continue
+          set miss [expr {$arrival + 0.001 * $distance - $target}]
+          set score [expr {abs($miss) + 0.0005 * $distance}]
+          if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $cnet $miss $distance] }
+        }
+        if {$best eq "" || abs([lindex $best 2]) > abs($offset) - 0.050} {
+          puts [format "Gate %s: flops %+.3f ns from the mean, no better net" [$gate getName] $offset]
+          continue
+        }
+        lassign $best score cnet miss distance
+        $load disconnect
+        $load connect $cnet
+        incr moved
+        puts [format "Gate %s: flops %+.3f ns from the mean, moved to %s (%+.3f ns, %.0f um)" \
+          [$gate getName] $offset [$cnet getName] $miss $distance]
+        # The candidate has one load more
+        set index [lsearch -index 0 $candidates $cnet]
+        if {[llength [$cnet getITerms]] > 8} { set candidates [lreplace $candidates $index $index] }
+      }
+    }
+  }
+  puts "Clock gates moved to balance their branches: $moved of $gates"
+}
+balance_gates
+estimate_parasitics -placement
+collect_leaves
 
 # Find the leaf nearest a target arrival
 # Only leaves of the same root within reach (200 um unless given) count, each um of new wire costs 1 ps, and a leaf

@@ -12,6 +12,7 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+source [file join [file dirname [info script]] bank_routing.tcl]
 
 # Add antenna diodes at the banks
 # The banks' abstracts carry no gate areas, so check_antennas and repair_antennas cannot see

@@ -221,6 +221,19 @@ foreach domain_flops [dict values $flops] {
 }
 
 # Link each chain from its scan input to its scan output
+# A scan output without a port buffer gets the master that buffers the other scan outputs.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer_master sg13g2_buf_4
+foreach index [lsort -integer [lmap name [lmap port [$block getBTerms] {$port getName}] {
+    if {![regexp {^scan_out\[(\d+)\]$} $name -> i]} continue; set i}]] {
+  foreach pin [[[$block findBTerm "scan_out\[$index\]"] getNet] getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_buf* [[[$pin getInst] getMaster] getName]]} {
+      set port_buffer_master [[[$pin getInst] getMaster] getName]
+    }
+  }
+}
+puts "Scan output port buffers: $port_buffer_master"
 set record [open $::env(SCAN_CHAINS_FILE) w]
 set index 0
 foreach chain $chains {
@@ -255,8 +268,20 @@ foreach chain $chains {
     $input disconnect
     $input connect $previous
   } else {
+    # The port had no buffer of its own (buffer_ports met a tie): give it one, so that the chain's
+    # last flop drives neither the port's load nor its wire (run 08: five scan_out ports unbuffered)
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
     $port disconnect
-    $port connect $previous
+    $port connect $port_net
+    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm A] connect $previous
+    set port_box [$port getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - 20 * $dbu, [$port_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 20 * $dbu, [$port_box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Port buffer [$buffer getName] ($port_buffer_master) added on scan_out\[$index\]"
   }
   puts "Chain $index ($clock): [llength $chain] flops"
   incr index

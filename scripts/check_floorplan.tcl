@@ -98,7 +98,7 @@ foreach column [list $accumulate $map] x [list $accumulate_x [expr {$accumulate_
 }
 check [expr {$accumulate_x - $core_x0 > 100 && $core_x1 - ($accumulate_x + 2 * $macro_width + 80) > 100}] "west and east strips left open"
 
-# Keep-outs: no standard cell inside a halo
+# Keep-outs: no standard cell inside a halo or the required keep-out
 # Each bank keeps 10 um on its pin edge and 7.2 um on its sides, and the middle pair of each
 # column stands at least 1.8 um apart (NW.b1).
 puts "Keep-outs"
@@ -115,6 +115,9 @@ foreach inst $banks {
   set side [expr {min([$halo xMin], [$halo xMax])}]
   check [expr {$edge >= 10 * $dbu}] "[$inst getName] halo [um $edge] um on its pin edge"
   check [expr {$side >= 7.2 * $dbu}] "[$inst getName] halo [um $side] um on its sides"
+  # Standard cells are held out of the required keep-out, whatever the database's halo
+  set edge [expr {max($edge, round(10 * $dbu))}]
+  set side [expr {max($side, round(7.2 * $dbu))}]
   if {$pins_south} {
     lappend halo_boxes [list [$box xMin] [expr {[$box yMin] - $edge}] [$box xMax] [$box yMin]]
   } else {
