@@ -209,9 +209,10 @@ ci-function:
 # Everything that CI runs
 ci: ci-function ci-flow
 	RESULTS=$(RESULTS) DESIGN_FILE=$(RESULTS)/3_5_place_dp.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	RESULTS=$(RESULTS) PLACED=$(RESULTS)/3_5_place_dp.odb scripts/check_floorplan_fault.sh
 	signoff run signoff/foyle_det.toml --early $(RESULTS)/3_5_place_dp.odb --out build/signoff/ci_early
 	tests/fourstate/run.sh $(RESULTS)/1_2_yosys.v
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf $(RUN_DIR)/results $(RUN_DIR)/logs $(RUN_DIR)/reports $(RUN_DIR)/objects $(STAMPS)

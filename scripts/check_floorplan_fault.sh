@@ -2,12 +2,13 @@
 # Floorplan check on a damaged database
 set -u
 RESULTS=${RESULTS:-build/foyle_det/base/results}
+PLACED=${PLACED:-$RESULTS/3_place.odb}
 fault=$(mktemp -d /tmp/foyle_fault.XXXXXX)
 
 # Flip the first accumulate bank, so that its pins face the north edge
-echo "Writing a copy of $RESULTS/3_place.odb with ACC0 mirrored"
+echo "Writing a copy of $PLACED with ACC0 mirrored"
 cat > "$fault/flip.tcl" <<TCL
-read_db $RESULTS/3_place.odb
+read_db $PLACED
 set block [ord::get_db_block]
 foreach inst [\$block getInsts] {
   if {[string match *lane*0*u_accum* [\$inst getName]] && [[\$inst getMaster] isBlock]} {
@@ -33,9 +34,9 @@ grep "FAIL" "$fault/check.log"
 echo "PASS: the floorplan check caught the mirrored bank"
 
 # Narrow one bank's halo and put a standard cell into its side keep-out
-echo "Writing a copy of $RESULTS/3_place.odb with MAP0's halo narrowed and a cell beside it"
+echo "Writing a copy of $PLACED with MAP0's halo narrowed and a cell beside it"
 cat > "$fault/keepout.tcl" <<TCL
-read_db $RESULTS/3_place.odb
+read_db $PLACED
 set block [ord::get_db_block]
 set dbu [\$block getDbUnitsPerMicron]
 foreach inst [\$block getInsts] {

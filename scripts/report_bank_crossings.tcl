@@ -22,11 +22,13 @@ foreach net [$block getNets] {
     set box [$guide getBox]
     foreach bank $banks {
       lassign $bank name x0 y0 x1 y1
-      # A guide counts when it reaches more than one routing cell into the bank's guarded area
+      # A guide counts when it reaches more than one routing cell (7.2 um) into the guarded area, in x
+      # and y, since the cells along a bank edge overlap it by a little
       set ox [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
       set oy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
-      if {$ox > 0 && $oy > 20 * $dbu} {
+      if {$ox > 7.2 * $dbu && $oy > 20 * $dbu} {
         incr crossings
+        if {$crossings <= 10} { puts "  [$net getName] $layer ([$box xMin] [$box yMin] [$box xMax] [$box yMax]) over $name" }
         dict incr nets [$net getName]
       }
     }
