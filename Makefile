@@ -15,7 +15,7 @@ FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fas
                     flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl flow/layer_rc.tcl
 PLACE_INPUTS := flow/scan.tcl
 CTS_INPUTS := flow/route.mk flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS := flow/pre_global_route.tcl flow/fastroute.tcl flow/bank_routing.tcl
+ROUTE_INPUTS := flow/pre_global_route.tcl flow/fastroute.tcl flow/bank_routing.tcl flow/post_global_route.tcl
 DRT_INPUTS := flow/detail_route.mk flow/pre_detail_route.tcl
 SETTINGS := CLK_PERIOD=$(CLK_PERIOD) PLACE_DENSITY=$(PLACE_DENSITY) DESIGN_FILES=$(DESIGN_FILES)
 

@@ -138,6 +138,111 @@ split_clock_nets
 estimate_parasitics -placement
 collect_leaves
 
+# Keep clock wires off the bank stacks
+# The tree builder places its buffers by distance, as if wires could cross the banks. A wire
+# from band B to band A over a column's middle pair has to go round it through the channel or a
+# strip: in run 10 such wires carried up to 730 fF and left the routed tree 1.46 ns wide at slow.
+# A tree load whose wire would cross a bank moves to another net of its own tree, on its side of
+# the banks, whose driver switches within 150 ps of its old driver's time.
+set ::bank_boxes {}
+foreach inst [$::block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc crosses_banks {x1 y1 x2 y2} {
+  set margin [expr {round(7.2 * $::dbu)}]
+  set low_x [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  foreach box $::bank_boxes {
+    lassign $box x0 y0 x1b y1b
+    if {$low_x >= $x0 - $margin && $high_x <= $x1b + $margin && $low_y <= $y0 && $high_y >= $y1b} { return 1 }
+  }
+  return 0
+}
+proc pin_xy {pin} {
+  lassign [$pin getAvgXY] found x y
+  if {!$found} { lassign [[$pin getInst] getLocation] x y }
+  return [list $x $y]
+}
+proc downstream_nets {inst} {
+  set found {}
+  set todo {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend todo [$pin getNet] }
+  }
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      foreach out [[$pin getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+      }
+    }
+  }
+  return $found
+}
+proc rehang_crossings {} {
+  set tree [clock_tree_nets]
+  set candidates {}
+  dict for {name entry} $tree {
+    lassign $entry net driver loads
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    lappend candidates [list $net $driver $x $y [get_property [sta::find_pin "[$driver getName]/X"] arrival_max_rise] [clock_root $net]]
+  }
+  set moved 0
+  set kept 0
+  dict for {name entry} $tree {
+    lassign $entry net driver loads
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] dx dy
+    set root [clock_root $net]
+    foreach pin [$driver getITerms] {
+      if {[$pin isOutputSignal]} { set out_pin $pin }
+    }
+    set target [get_property [sta::find_pin "[$driver getName]/[[$out_pin getMTerm] getName]"] arrival_max_rise]
+    foreach load $loads {
+      lassign [pin_xy $load] lx ly
+      if {![crosses_banks $dx $dy $lx $ly]} continue
+      set below [downstream_nets [$load getInst]]
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate cnet cdriver cx cy arrival croot
+        if {$croot ne $root || $cnet eq $net || [dict exists $below [$cnet getName]]} continue
+        if {[llength [$cnet getITerms]] > 8 || [crosses_banks $cx $cy $lx $ly]} continue
+        set distance [expr {double(abs($cx - $lx) + abs($cy - $ly)) / $::dbu}]
+        if {$distance > 600} continue
+        set miss [expr {$arrival + 0.0005 * $distance - $target}]
+        set score [expr {abs($miss) + 0.0002 * $distance}]
+        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $cnet $miss $distance] }
+      }
+      set label "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      if {$best eq "" || abs([lindex $best 2]) > 0.150} {
+        incr kept
+        puts [format "Crossing kept: %s on %s%s" $label [$net getName] \
+          [expr {$best eq "" ? "" : [format " (nearest %s, %+.3f ns)" [[lindex $best 1] getName] [lindex $best 2]]}]]
+        continue
+      }
+      lassign $best score cnet miss distance
+      $load disconnect
+      $load connect $cnet
+      incr moved
+      puts [format "Crossing moved: %s from %s to %s (%+.3f ns, %.0f um)" $label [$net getName] [$cnet getName] $miss $distance]
+    }
+  }
+  puts "Tree loads moved off a bank crossing: $moved, kept: $kept"
+}
+rehang_crossings
+estimate_parasitics -placement
+collect_leaves
+
 # Balance the gated branches against the free tree
 # The tree builder builds each clock gate's subtree on its own and hangs the gate on a leaf, so a
 # gated branch arrives late by its own depth: run 08 had the ingress window registers, port
@@ -205,7 +310,7 @@ proc balance_gates {} {
         set best ""
         foreach candidate $candidates {
           lassign $candidate cnet x y arrival
-          if {$cnet eq $net} continue
+          if {$cnet eq $net || [crosses_banks $x $y $gx $gy]} continue
           set distance [expr {double(abs($x - $gx) + abs($y - $gy)) / $::dbu}]
           if {$distance > 400} continue
           set miss [expr {$arrival + 0.001 * $distance - $target}]
@@ -244,6 +349,7 @@ proc nearest_leaf {pin root target {reach 200}} {
     lassign $leaf leaf_root x y sinks mean
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $::dbu}]
     if {$leaf_root ne $root || $sinks >= 8 || $distance > $reach} continue
+    if {[info exists ::bank_boxes] && [crosses_banks $x $y $pin_x $pin_y]} continue
     set score [expr {abs($mean - $target) + 0.001 * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $name [expr {$mean - $target}] $distance] }
   }

@@ -13,6 +13,7 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 
 # Global routing and antennas
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 # More rounds against overflow than the default 30, which left one unit in the east of band A
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -47,12 +47,37 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Extract as sign-off does: the kit's nominal rules, sign-off's via resistance, and the
+  # corner's factor on capacitance. extract_parasitics alone leaves the timer without wires, so
+  # the extraction goes through a SPEF file (without it, arrivals read about 1 ns short at slow).
   puts "Extracting parasitics"
+  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  dict for {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
+  set factor [dict get {slow 1.12 fast 0.88} $corner]
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  set spef [file rootname $design_file].$corner.clock_tree.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
-  puts "Estimating parasitics from placement"
-  estimate_parasitics -placement
+  set guided 0
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]]} {
+      set guided 1
+      break
+    }
+  }
+  if {$guided} {
+    puts "Estimating parasitics from the global routes"
+    estimate_parasitics -global_routing
+  } else {
+    puts "Estimating parasitics from placement"
+    estimate_parasitics -placement
+  }
 }
 
 set failures 0
