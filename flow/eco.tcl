@@ -146,6 +146,59 @@ puts "Nets to route again: [dict size $ripped]"
 # Finish incremental global routing
 global_route -end_incremental
 
+# Guide the nets that the incremental pass left without guides
+# Closure round 1 of run 11 left 192 new nets of its buffers without a guide, and so without a
+# wire, after the incremental pass and after a second one. Each gets guides on Metal1 to Metal3
+# over the routing cells that its pins span, as global routing gives a net within a few cells.
+proc unguided_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+set unguided [unguided_nets $block]
+puts "Nets without guides after the incremental pass: [llength $unguided]"
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+proc cell_edges {grid low high} {
+  set from [lindex $grid 0]
+  set to [lindex $grid end]
+  foreach edge $grid {
+    if {$edge <= $low} { set from $edge }
+    if {$edge > $high && $to == [lindex $grid end]} { set to $edge }
+  }
+  return [list $from $to]
+}
+set widest 0
+foreach net $unguided {
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {!$found} { lassign [[$pin getInst] getLocation] x y }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  lassign [cell_edges $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
+  lassign [cell_edges $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
+  set widest [expr {max($widest, ($x1 - $x0) + ($y1 - $y0))}]
+  set rect [odb::Rect]
+  $rect init $x0 $y0 $x1 $y1
+  foreach name {Metal1 Metal2 Metal3} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+}
+puts [format "Guides added for %d nets, spanning at most %.1f um (x plus y)" [llength $unguided] [expr {double($widest) / [$block getDbUnitsPerMicron]}]]
+
 # Route, then repair antennas with up to three more passes
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
@@ -160,8 +213,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-if {![design_is_routed]} {
-  utl::error FLW 952 "The round left unrouted nets."
+if {![design_is_routed -verbose]} {
+  write_db $results/6_1_fill-failed.odb
+  utl::error FLW 952 "The round left unrouted nets (listed above; database written as 6_1_fill-failed.odb)."
 }
 
 # Write the database for the final report and GDS
