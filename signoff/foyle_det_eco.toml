@@ -64,10 +64,10 @@ reason = "the time reference's 24-bit Gray count enters the clk domain through d
 
 # ECO size: standard cells added, resized and moved over all rounds together, at most 3% of the
 # base's standard cells. Logic, buffers, clock tree, ties, delay cells and antenna diodes count,
-# fill, decap and tap cells do not. Run 08's routed database holds 76,341 such cells, so the
-# bound is 2,290. make eco-count gives the figure from the databases and recomputes the bound
+# fill, decap and tap cells do not. Run 11's closed database, where the rounds start, holds 76,526
+# such cells, so the bound is 2,295. make eco-count gives the figure from the databases and recomputes the bound
 # from the base that the rounds start on.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 2290
+max = 2295
