@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds closure views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image image-final clean FORCE
+.PHONY: drc-extra all synth floorplan place cts grt route final gds closure views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image image-final clean FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -168,6 +168,11 @@ signoff: $(CLOSED_RESULTS)/6_final.gds
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the GDS"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The kit's extra DRC rules, once on the closed base database (left out of the main configuration)
+drc-extra: $(CLOSED_RESULTS)/6_final.gds
+	signoff run signoff/foyle_det_drc_extra.toml -D variant=$(VARIANT)_closed --only drc -j $(NUM_CORES) \
+	  --out build/signoff/foyle_det_drc_extra
 
 # Checks of the routed design, run on what the flow left, with a damaged copy for each
 check-route: check-scan check-clock-tree check-utilization
