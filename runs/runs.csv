@@ -11,3 +11,6 @@ run,commit,list_depth,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_
 07,bbe6f16,16,RTL of a031be4 to GDS; fitted layer capacitance (resistance zero by fault); outline for 1.54x,-0.87 (flow report; test_mode port path),-9.34 (flow report),1235 hold endpoints (flow report),0 after global route,0 router markers after 5 rounds; sign-off not run,51807,744346,52.6,07_calibrated.rst,-0.87 (nominal report; no wire resistance),not run
 08,a46cc50,16,RTL of a031be4 to GDS and whole sign-off; bank keep-outs; corner-scaled parasitics; timing-driven placement,-1.495 (sign-off slow),-3.045 (sign-off slow),-0.163 (sign-off slow; -0.072 fast),0 after global route,0 router markers after 5 rounds; sign-off drc clean (extra rules not run),51807,744346,53.0,08_floorplan_and_correlation.rst,-1.495 (scripts/final_timing.tcl; nominal report -0.79),-1.4946
 09,41faeeb,16,trial ECO round 1 at 8.695 ns on a copy of run 07 (timing frozen goals equiv rtl only),-0.480 (sign-off slow; start -1.763),-1.136 (sign-off slow),-0.521 (sign-off fast),not run,0 router markers,51807,744346,,09_eco_trial.rst,not run,-0.480
+10,cdcc876,16,RTL of a031be4 to GDS; routing guard over the banks; scan output buffers; clock nets split to fanout 8 and gates balanced,-1.9317 (sign-off slow; antenna reroute round the map banks),-2.378 (sign-off slow),-0.669 (sign-off slow; -0.601 fast),0 after global route,0 router markers; sign-off drc not run,51807,744346,,10_bank_routes_and_tree.rst,-1.932 (scripts/final_timing.tcl),-1.9317
+11,2260359,16,run 10 plus repair after the antenna reroutes and tree loads moved off bank crossings,-0.0538 (sign-off slow),-0.084 (sign-off slow),-0.153 (sign-off slow; -0.112 fast),0 after global route,0 router markers; sign-off drc clean (extra rules not run),51807,744346,53.1,10_bank_routes_and_tree.rst,-0.054 (scripts/final_timing.tcl),-0.0538
+11c,112c43d,16,closure round 1 on run 11 (base_closed); SIGNOFF PASS,+0.3255 (sign-off slow),0,+0.015 (sign-off),0 after global route,0 router markers; sign-off drc clean,51807,744346,53.1,11_closure.rst,+0.325 (scripts/final_timing.tcl),0.32547

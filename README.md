@@ -10,44 +10,44 @@ time with their side lobes, and reports each detection to the demodulator exactl
 IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist macros, for 110 MHz
 (revision `base`) and, by timing ECO, 115 MHz (revision `eco`).
 
-![Routed design, run 08](runs/08_routed.png)
+![Routed design, run 11](runs/11_routed.png)
 
-**The design is not signed off.** Run 08 (`runs/08_floorplan_and_correlation.rst`)
-rebuilt the frozen RTL with keep-outs on every bank edge, the macro straps inside the
-banks, corner-scaled parasitics and timing-driven placement, and had one whole
-sign-off run: SIGNOFF FAIL with 24 checks passed. The DRC deck (without the extra
-rules) and the antenna check ran clean, and lvs, ir, equiv and rtl pass. Open are
-slack (-1.495 ns setup on 12 endpoints, -0.163 ns hold), clocks (two ingress port
-registers 1.19 ns from the mean, one clock pin at 285 ps), electrical (22 slew and 4
-capacitance pins, fanout at two gated subtree roots, five scan_out ports without a
-buffer) and the recorded figures. `make closure` repairs the routed database on its
-extraction: its first round closed setup and hold in estimate (+0.179 ns) with 133
-cells, but the incremental route left 38 shorts on the banks' Metal5 straps and wrote
-no database (`runs/08_closure.rst`), so run 08's figures are the best base result. The 115 MHz ECO
-rounds are scripted and were tried on run 07 (`runs/09_eco_trial.rst`), not yet on a
-signed-off base, and release 1.0 is not made.
-`signoff/pending` lists every open item.
+**The base revision is signed off at 110 MHz.** Run 11's closed database
+(`build/foyle_det/base_closed`: run 11's flow and one closure round, commit 112c43d)
+gave SIGNOFF PASS with 29 checks passed and the figures recorded in
+`runs/signoff.csv` (`runs/11_closed_signoff.txt`): setup +0.325 ns at slow, hold
++0.015 ns, clock, electrical, DRC (without the extra rules), LVS, antenna, IR, power,
+equivalence and gate-level simulation clean. The project's own checks passed on it
+(`runs/11_own_checks.txt`). Runs 10 and 11 (`runs/10_bank_routes_and_tree.rst`)
+guided global routing off the banks, repaired after the antenna reroutes, kept the
+clock tree's wires off the bank stacks and buffered every scan output; the closure
+round is in `runs/11_closure.rst`. This verdict comes from the sign-off command run on
+the development tree's build, not from `make signoff` on a clean checkout, which has
+not been run (about 2.5 hours of flow before the sign-off).
+
+The 115 MHz revision is not signed off: see `runs/12_eco.rst`. Release 1.0 is not
+made. `signoff/pending` lists every open item.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | sign-off: -1.495 ns setup (12 endpoints, -3.045 ns total), -0.163 ns hold at slow, -0.072 ns at fast | run 08, a46cc50 |
-| Flow against sign-off | about 50 ps | -1.495 ns (`scripts/final_timing.tcl`) against -1.4946 ns | run 08, a46cc50 |
+| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | sign-off: setup +0.325 ns at slow, hold +0.015 ns; SIGNOFF PASS (margin aim 0.35 ns missed by 25 ps) | run 11 closed, 112c43d |
+| Flow against sign-off | about 50 ps | closed base: +0.325 ns (`scripts/final_timing.tcl`) against +0.3255 ns; run 11 before closure: -0.054 against -0.0538 ns | run 11, 112c43d |
 | Core clock, eco | 115 MHz (8.695 ns) after ECO, at most 3% of cells changed | trial on run 07: -1.763 to -0.480 ns in one round, 309 cells changed by sign-off's count (bound 3%: 2,290 of run 08's 76,341 cells) | run 09, 41faeeb |
 | Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4 |
 | Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4 |
 | Cancel iteration | at most 24 cycles | 21 (dense case, 12 passers into a full list) | bench `dense`, a031be4 |
 | Size | about 32,000 cells | 51,807 logic cells at LIST_DEPTH 16 | run 07, a031be4 |
-| Utilization | 53% on the routed design | 53.0% (sign-off's cell area, 1,148,000 um2, and the banks over the core) | run 08, a46cc50 |
+| Utilization | 53% on the routed design | 53.1% (own check on the closed base) | run 11 closed, 112c43d |
 | Outline | about 1.6:1, die 4,441,000 to 4,486,000 um2 | core 2,662.08 x 1,663.20 um (1.60:1), die 2,671.68 x 1,670.76 um (4,463,700 um2) | run 08, a46cc50 |
-| Global routing | no overflow | 0 (Metal2 34%, Metal3 35%, Metal4 12%, Metal5 13%) | run 08, a46cc50 |
-| DRC | no marker | router: 0 after 5 rounds; sign-off deck: 0 (extra rules not run, density not checked) | run 08, a46cc50 |
-| Antenna | no violation | 0 | run 08, a46cc50 |
-| Static IR drop | 3% per rail | 0.124% VDD, 0.127% VSS (sign-off, at the assumed TopMetal2 crossings) | run 08, a46cc50 |
-| Power | reported | 80.4 mW (sign-off, typical) | run 08, a46cc50 |
-| Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | sign-off: one pin at 285 ps, two ingress port registers 1.19 ns from the mean (slow); own check: skew 0.551 ns slow and 0.242 ns fast, banks within 0.027 ns of their capture flops | run 08, a46cc50 |
-| Scan | every chain shifts | 9 chains flushed, no mismatch; no chain ends on a borrowed flop | run 08, a46cc50 |
+| Global routing | no overflow | 0 (Metal2 34.1%, Metal3 34.0%, Metal4 11.3%, Metal5 12.8%) | run 11, 2260359 |
+| DRC | no marker | router: 0; sign-off deck: 0 (extra rules: see `make drc-extra` below) | run 11 closed, 112c43d |
+| Antenna | no violation | 0 | run 11 closed, 112c43d |
+| Static IR drop | 3% per rail | 0.113% VDD, 0.143% VSS (sign-off, at the assumed TopMetal2 crossings) | run 11 closed, 112c43d |
+| Power | reported | 80.1 mW (sign-off, typical) | run 11 closed, 112c43d |
+| Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | sign-off: clocks pass; own check: skew 0.827 ns slow, port registers within 0.305 ns of the mean, banks within 0.060 ns of their capture flops | run 11 closed, 112c43d |
+| Scan | every chain shifts | 9 chains flushed, no mismatch; every scan output buffered | run 11 closed, 112c43d |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (default draw); seed 2: 28 of 30; seed 3: 30 of 30 | 4b42936 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4b42936 |
 
@@ -109,13 +109,18 @@ of the final netlist), and `make eco-signoff` (the whole sign-off of the ECO
 revision with `signoff/foyle_det_eco.toml`, the ECO's cell count against 3% of the
 base's standard cells, and scan shift). It fails if any of them fails; only the
 sign-off command's SIGNOFF PASS counts as signed off. It does not run in CI, and it
-has not yet been run from a clean checkout: run 08's flow took about 2.5 hours on 8
-threads and its whole sign-off run 31 minutes on 8.
+has not yet been run from a clean checkout. On run 11 it was run on the development
+tree's build (`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`, 17 minutes after the
+GDS): the own checks passed, the sign-off run failed only on the then pending rows of
+slack and record, and the ECO rounds were stopped for a second round; a second whole
+sign-off run of the closed base alone gave SIGNOFF PASS. Run 11's flow took about 1.5
+hours on 7 to 12 threads, its closure round 16 minutes, a whole sign-off run 14.
 
 The kit's extra DRC rules are left out of both configurations (`[decks] extra_rules
 = false`), as a release run of over 10,000 cells does, because they took most of
-run 06's 4.7-hour sign-off run. They have not yet been run on the final base
-database.
+run 06's 4.7-hour sign-off run. `make drc-extra` runs them once on the closed base
+(`signoff/foyle_det_drc_extra.toml`, `--only drc`); its result is in
+`runs/11_drc_extra.txt`.
 
 Other targets: `make synth`, `make floorplan`, `make place` (placement with
 timing repair), `make cts`, `make grt`, `make route`, `make final` (with
