@@ -3,7 +3,7 @@
 ECO_VARIANT ?= eco
 ECO_START ?= $(VARIANT)_closed
 ECO_PERIOD := 8.695
-ECO_ROUNDS := 1 2
+ECO_ROUNDS := 1 2 3 4
 ECO_DIR := build/foyle_det/$(ECO_VARIANT)
 ECO_SIGNOFF ?= build/signoff/foyle_det_$(subst /,_,$(ECO_VARIANT))
 START_RESULTS := build/foyle_det/$(ECO_START)/results

@@ -71,3 +71,8 @@ reason = "the time reference's 24-bit Gray count enters the clk domain through d
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
 max = 2295
+
+# Power and drop on the workload at the revision's period: the bench takes the clk period as a
+# plusarg, and the main configuration's workload runs at 9.09 ns
+[power]
+workload = "case=workload +period_ns=8.695"

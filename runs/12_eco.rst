@@ -1,0 +1,42 @@
+Run 12: the 115 MHz revision by timing ECO on the signed-off base
+==================================================================
+
+The rounds start from run 11's closed database (``build/foyle_det/base_closed``), which
+gave SIGNOFF PASS at 9.090 ns (``runs/11_closed_signoff.txt``). Each round reads the
+previous database with sign-off's parasitics of it at 8.695 ns, makes its edits
+(``flow/eco/roundN.tcl``), routes the changed nets incrementally through
+``flow/eco.tcl``, and is judged by a whole ``signoff run signoff/foyle_det_eco.toml``
+(``make eco-roundN``). The base timed at 8.695 ns: setup -0.0695 ns at slow on 7
+endpoints, hold +0.015 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Estimate after the edits
+     - Sign-off, setup at slow
+   * - 1 (``repair_timing -setup``, margin 0.05 ns, buffers capped at 1%)
+     - 2 buffers added, 11 cells resized, 4 pin swaps: 13 cells; 34 nets routed again
+     - -0.011 ns
+     - -0.0096 ns, 2 endpoints (u_cand.entry_x[10] to u_cand.entry[84])
+   * - 2 (sizing and pin swaps only, margin 0.10 ns)
+     - 12 cells resized, 5 pin swaps: 12 cells; 41 nets routed again
+     - -0.009 ns
+     - -0.0083 ns, 2 endpoints (u_map.u_bank0 A_DOUT[39] to u_map.bank_capture[39],
+       and the u_cand path)
+   * - 3 (by hand, ``flow/eco/round3.tcl``)
+     - a sg13g2_buf_16 at the middle of a 494 fF bank read wire, a sg13g2_buf_4 behind
+       the sg13g2_a221oi_1 ``_144475_`` (88 fF at 1.75 ns slew), ``place18072`` from
+       sg13g2_buf_1 to sg13g2_buf_4: 3 cells
+     - +0.054 ns
+     - see below
+
+Round 2 first tried buffering as round 1 did, and stopped in the resizer with RSZ-0074
+(``Failed to build tree from global routes``, a net whose guides reach four of its five
+pins), so it sizes only. Every round routed with 0 markers and no antenna violation.
+
+Round 2's sign-off run also failed power and ir: the configuration's workload ran the
+bench at 9.09 ns while the revision signs off at 8.695 ns. ``signoff/foyle_det_eco.toml``
+now runs the workload with ``+period_ns=8.695`` (``[power] workload``). Frozen, equiv,
+rtl, gatesim, clocks, electrical, antenna and routing passed on round 2.
