@@ -3,7 +3,7 @@
 ECO_VARIANT ?= eco
 ECO_START ?= $(VARIANT)_closed
 ECO_PERIOD := 8.695
-ECO_ROUNDS := 1 2 3 4
+ECO_ROUNDS := 1 2 3 4 5
 ECO_DIR := build/foyle_det/$(ECO_VARIANT)
 ECO_SIGNOFF ?= build/signoff/foyle_det_$(subst /,_,$(ECO_VARIANT))
 START_RESULTS := build/foyle_det/$(ECO_START)/results
@@ -82,7 +82,7 @@ eco-count-fault: $(ECO_DIR)/results/6_final.gds
 eco-signoff: $(ECO_DIR)/results/6_final.gds
 	@failed=""; \
 	signoff run signoff/foyle_det_eco.toml -D variant=$(ECO_VARIANT) -D start=$(ECO_START) -j $(NUM_CORES) \
-	  --out $(ECO_SIGNOFF)/final || failed="$$failed signoff"; \
+	  --out $(ECO_SIGNOFF)/final $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory eco-count || failed="$$failed count"; \
 	RESULTS=$(ECO_DIR)/results scripts/scan_shift.sh || failed="$$failed scan"; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \

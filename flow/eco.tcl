@@ -209,6 +209,17 @@ for {set pass 1} {$pass <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antenn
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# No round may leave a marker of the detailed router
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+if {$markers} {
+  utl::error FLW 954 "The round's detailed route left $markers markers ($::env(REPORTS_DIR)/eco_route_drc.rpt)."
+}
+
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -30,6 +30,11 @@ endpoints, hold +0.015 ns.
        the sg13g2_a221oi_1 ``_144475_`` (88 fF at 1.75 ns slew), ``place18072`` from
        sg13g2_buf_1 to sg13g2_buf_4: 3 cells
      - +0.054 ns
+     - -0.0831 ns, 1 endpoint (the bank read path)
+   * - 4 (by hand, ``flow/eco/round4.tcl``)
+     - round 3's read-wire buffer moved into the east strip: 3 cells moved with the
+       legalizer's shifts
+     - not estimated (moved cells keep the annotated parasitics)
      - see below
 
 Round 2 first tried buffering as round 1 did, and stopped in the resizer with RSZ-0074
@@ -40,3 +45,19 @@ Round 2's sign-off run also failed power and ir: the configuration's workload ra
 bench at 9.09 ns while the revision signs off at 8.695 ns. ``signoff/foyle_det_eco.toml``
 now runs the workload with ``+period_ns=8.695`` (``[power] workload``). Frozen, equiv,
 rtl, gatesim, clocks, electrical, antenna and routing passed on round 2.
+
+Round 3's buffer went to the middle of the straight line between its driver and its load,
+which lies over the map column's middle bank pair: the wire runs from band A (y = 1043 um)
+to band B (y = 627 um), is routed round the banks through the east strip, and still carried
+489 fF after the buffer, which added its own delay (-0.0831 ns). Round 4 moves the buffer
+into the east strip at the height of the gap between the middle pair, 20 um east of the
+banks, where each half of the wire stays on its own side.
+
+Round 4's sign-off
+------------------
+
+``signoff run signoff/foyle_det_eco.toml -D variant=eco/round4 -D start=base_closed -j 10
+--record`` (``runs/12_eco_signoff.txt``). The ECO's own count (``scripts/eco_count.tcl``
+over the four rounds, ``runs/12_eco_count.txt``): 6 cells added, 24 resized, 16 moved, 46 in
+all (0.06% of the base's 76,526 standard cells; bound 2,295). Scan shift through all nine
+chains of round 4's database: passed.
