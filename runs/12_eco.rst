@@ -35,6 +35,12 @@ endpoints, hold +0.015 ns.
      - round 3's read-wire buffer moved into the east strip: 3 cells moved with the
        legalizer's shifts
      - not estimated (moved cells keep the annotated parasitics)
+     - slack passed (30 of 30 items), but routing and lvs failed: 18 Metal5 shorts
+       (``runs/12_eco_round4_signoff.txt``)
+   * - 5 (by hand, ``flow/eco/round5.tcl``)
+     - the same buffer moved to the strip at its driver's height (band A), and no
+       Metal5 global-routing capacity over the banks in this round: 1 cell moved
+     - not estimated
      - see below
 
 Round 2 first tried buffering as round 1 did, and stopped in the resizer with RSZ-0074
@@ -53,11 +59,19 @@ to band B (y = 627 um), is routed round the banks through the east strip, and st
 into the east strip at the height of the gap between the middle pair, 20 um east of the
 banks, where each half of the wire stays on its own side.
 
-Round 4's sign-off
+Round 4's incremental global route gave the buffer's first net a guide over the map banks,
+and the detailed router ran Metal5 the wrong way between the banks' straps: it ended with
+80 markers, which ``flow/eco.tcl`` did not then check, and sign-off found 18 Metal5 shorts
+against VDD and VSS. ``flow/eco.tcl`` now fails a round whose detailed route leaves a
+marker. Round 5 moves the buffer to the east strip at the height of its driver in band A,
+and takes Metal5's global-routing capacity off the banks for its reroutes; its detailed
+route ended with 0 markers.
+
+Round 5's sign-off
 ------------------
 
-``signoff run signoff/foyle_det_eco.toml -D variant=eco/round4 -D start=base_closed -j 10
---record`` (``runs/12_eco_signoff.txt``). The ECO's own count (``scripts/eco_count.tcl``
-over the four rounds, ``runs/12_eco_count.txt``): 6 cells added, 24 resized, 16 moved, 46 in
-all (0.06% of the base's 76,526 standard cells; bound 2,295). Scan shift through all nine
-chains of round 4's database: passed.
+``signoff run signoff/foyle_det_eco.toml -D variant=eco/round5 -D start=base_closed -j 11
+--record`` (``runs/12_eco_signoff.txt``). The ECO's own count over the five rounds
+(``scripts/eco_count.tcl``, ``runs/12_eco_count.txt``): 6 cells added, 24 resized, 16
+moved, 46 in all (0.06% of the base's 76,526 standard cells; bound 2,295). Scan shift
+through all nine chains of round 5's database: passed.

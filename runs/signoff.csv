@@ -28,7 +28,7 @@ foyle_det_eco,hold_slack_ns,0.015424
 foyle_det_eco,max_delays_ns,48.695
 foyle_det_eco,period_ns,8.695
 foyle_det_eco,power_mw,83.6966
-foyle_det_eco,setup_slack_ns,0.054522
+foyle_det_eco,setup_slack_ns,0.054209
 foyle_det_eco,synth_cells,108250
 foyle_det_eco,timed_endpoints,28858
-foyle_det_eco,wire_length_um,4.35917e+06
+foyle_det_eco,wire_length_um,4.35911e+06

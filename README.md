@@ -12,7 +12,7 @@ IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist macros, for 110 MHz
 
 ![Routed design, run 11](runs/11_routed.png)
 
-**The base revision is signed off at 110 MHz.** Run 11's closed database
+**Both revisions are signed off: the base at 110 MHz and the ECO revision at 115 MHz.** Run 11's closed database
 (`build/foyle_det/base_closed`: run 11's flow and one closure round, commit 112c43d)
 gave SIGNOFF PASS with 29 checks passed and the figures recorded in
 `runs/signoff.csv` (`runs/11_closed_signoff.txt`): setup +0.325 ns at slow, hold
@@ -25,8 +25,14 @@ round is in `runs/11_closure.rst`. This verdict comes from the sign-off command 
 the development tree's build, not from `make signoff` on a clean checkout, which has
 not been run (about 2.5 hours of flow before the sign-off).
 
-The 115 MHz revision is not signed off: see `runs/12_eco.rst`. Release 1.0 is not
-made. `signoff/pending` lists every open item.
+The 115 MHz revision comes from five ECO rounds on that database (`runs/12_eco.rst`):
+two rounds of `repair_timing` and three by hand, 46 standard cells added, resized or
+moved (0.06%; bound 3%, 2,295 cells). Round 5's database gave SIGNOFF PASS
+foyle_det_eco with 30 checks passed (`runs/12_eco_signoff.txt`): setup and hold at
+8.695 ns, frozen logic, ports, pins, outline and clock tree, equivalence, DRC, LVS and
+the cell-count goal; the ECO's own count and scan shift passed (`runs/12_eco_count.txt`).
+Release 1.0 is not made. `signoff/pending` lists every open
+item.
 
 ## Targets and results
 
@@ -34,7 +40,7 @@ made. `signoff/pending` lists every open item.
 |---|---|---|---|
 | Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | sign-off: setup +0.325 ns at slow, hold +0.015 ns; SIGNOFF PASS (margin aim 0.35 ns missed by 25 ps) | run 11 closed, 112c43d |
 | Flow against sign-off | about 50 ps | closed base: +0.325 ns (`scripts/final_timing.tcl`) against +0.3255 ns; run 11 before closure: -0.054 against -0.0538 ns | run 11, 112c43d |
-| Core clock, eco | 115 MHz (8.695 ns) after ECO, at most 3% of cells changed | trial on run 07: -1.763 to -0.480 ns in one round, 309 cells changed by sign-off's count (bound 3%: 2,290 of run 08's 76,341 cells) | run 09, 41faeeb |
+| Core clock, eco | 115 MHz (8.695 ns) after ECO, at most 3% of cells changed | sign-off of round 5: setup +0.054 ns at slow, hold +0.015 ns, SIGNOFF PASS; 46 cells changed (0.06%, bound 2,295 of the base's 76,526) | run 12 round 5, f21ce1f |
 | Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4 |
 | Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4 |
 | Cancel iteration | at most 24 cycles | 21 (dense case, 12 passers into a full list) | bench `dense`, a031be4 |
