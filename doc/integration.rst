@@ -384,6 +384,13 @@ The following limits of the hand-off remain whatever that status is.
   RTL check rest on 20,000 random cycles, not on a proof.
 * The crossing check is structural. The Gray coding and the successor check of the
   time reference rest on the testbench and the unit test of ``det_time_sync``.
+* The ECO rounds 3 to 5 of the 115 MHz revision (``flow/eco/round3.tcl`` to
+  ``round5.tcl``) name cells and nets of run 11's routed database. The flow repeats
+  exactly only at the same thread counts, so a rebuild at other counts may not hold
+  those names; the rounds then stop with an error rather than edit other cells.
+* The clock tree keeps seven wires that cross a bank stack, for which no net on the
+  load's side switched within 150 ps, two of them in the trunk (0.43 and 0.33 ns of
+  stage delay at slow in run 11's sign-off). Skew at the registers is 0.827 ns at slow.
 * Only scan shift is timed as a test mode. No mode times scan capture, no ATPG
   patterns or fault coverage are delivered, and the SRAM macros cannot be tested
   from the ports.

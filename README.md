@@ -120,7 +120,10 @@ tree's build (`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`, 17 minutes afte
 GDS): the own checks passed, the sign-off run failed only on the then pending rows of
 slack and record, and the ECO rounds were stopped for a second round; a second whole
 sign-off run of the closed base alone gave SIGNOFF PASS. Run 11's flow took about 1.5
-hours on 7 to 12 threads, its closure round 16 minutes, a whole sign-off run 14.
+hours, its closure round 16 minutes, a whole sign-off run 14. Run 11 used 8 threads for
+every stage but global routing (7), the closure round 8, and the ECO rounds 7, 8, 7, 7
+and 8; the flow repeats exactly only at the same counts, and ECO rounds 3 to 5 name cells
+of run 11's database, so a rebuild at other counts may stop in round 3.
 
 The kit's extra DRC rules are left out of both configurations (`[decks] extra_rules
 = false`), as a release run of over 10,000 cells does, because they took most of
