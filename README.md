@@ -31,7 +31,10 @@ moved (0.06%; bound 3%, 2,295 cells). Round 5's database gave SIGNOFF PASS
 foyle_det_eco with 30 checks passed (`runs/12_eco_signoff.txt`): setup and hold at
 8.695 ns, frozen logic, ports, pins, outline and clock tree, equivalence, DRC, LVS and
 the cell-count goal; the ECO's own count and scan shift passed (`runs/12_eco_count.txt`).
-Release 1.0 is not made. `signoff/pending` lists every open
+Release 1.0 (tag `v1.0`): `signoff run --release` gave SIGNOFF PASS for both revisions
+(`runs/13_release_base.txt`, 30 passed; `runs/13_release_eco.txt`, 31 passed), and
+`make views` wrote the hand-off views of each (`runs/11_views.txt`, `runs/12_views.txt`).
+The views, databases and GDS are built, not committed: `make views` rebuilds them. `signoff/pending` lists every open
 item.
 
 ## Targets and results
