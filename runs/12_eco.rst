@@ -75,3 +75,6 @@ Round 5's sign-off
 (``scripts/eco_count.tcl``, ``runs/12_eco_count.txt``): 6 cells added, 24 resized, 16
 moved, 46 in all (0.06% of the base's 76,526 standard cells; bound 2,295). Scan shift
 through all nine chains of round 5's database: passed.
+
+Every round's sign-off run passed equiv against the frozen RTL (rounds 1 to 4 as well).
+Round 1's run was stopped after its timing and equivalence checks, to start round 2.
