@@ -51,7 +51,7 @@ item.
 | Utilization | 53% on the routed design | 53.1% (own check on the closed base) | run 11 closed, 112c43d |
 | Outline | about 1.6:1, die 4,441,000 to 4,486,000 um2 | core 2,662.08 x 1,663.20 um (1.60:1), die 2,671.68 x 1,670.76 um (4,463,700 um2) | run 08, a46cc50 |
 | Global routing | no overflow | 0 (Metal2 34.1%, Metal3 34.0%, Metal4 11.3%, Metal5 12.8%) | run 11, 2260359 |
-| DRC | no marker | router: 0; sign-off deck: 0 (extra rules: see `make drc-extra` below) | run 11 closed, 112c43d |
+| DRC | no marker | router: 0; sign-off deck: 0 (main rules; extra rules not judged, see `make drc-extra` below) | run 11 closed, 112c43d |
 | Antenna | no violation | 0 | run 11 closed, 112c43d |
 | Static IR drop | 3% per rail | 0.113% VDD, 0.143% VSS (sign-off, at the assumed TopMetal2 crossings) | run 11 closed, 112c43d |
 | Power | reported | 80.1 mW (sign-off, typical) | run 11 closed, 112c43d |
@@ -131,8 +131,9 @@ of run 11's database, so a rebuild at other counts may stop in round 3.
 The kit's extra DRC rules are left out of both configurations (`[decks] extra_rules
 = false`), as a release run of over 10,000 cells does, because they took most of
 run 06's 4.7-hour sign-off run. `make drc-extra` runs them once on the closed base
-(`signoff/foyle_det_drc_extra.toml`, `--only drc`); its result is in
-`runs/11_drc_extra.txt`.
+(`signoff/foyle_det_drc_extra.toml`, `--only drc`). Its run on the closed base had not
+ended after two hours beside the other runs, so the extra rules are not judged on the
+final database (`runs/11_drc_extra.txt`).
 
 Other targets: `make synth`, `make floorplan`, `make place` (placement with
 timing repair), `make cts`, `make grt`, `make route`, `make final` (with
