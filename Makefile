@@ -1,6 +1,9 @@
 # Foyle-DET build
 
 NUM_CORES ?= 8
+# Global routing of run 11 used 7 threads and every other stage 8: the flow repeats exactly only at
+# the same counts, and the ECO rounds of flow/eco/ name cells of that database
+GRT_CORES ?= 7
 FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= base
 RUN_DIR := build/foyle_det/$(VARIANT)
@@ -90,7 +93,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Global routing, with repair and antenna diodes
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.hash
-	$(LATE) do-5_1_grt
+	$(LATE) NUM_CORES=$(GRT_CORES) do-5_1_grt
 	grep -E "GRT-0096|GRT-0018|overflow" $(RUN_DIR)/logs/5_1_grt.log | tail -4
 grt: $(RESULTS)/5_1_grt.odb
 

@@ -8,11 +8,19 @@ ECO_DIR := build/foyle_det/$(ECO_VARIANT)
 ECO_SIGNOFF ?= build/signoff/foyle_det_$(subst /,_,$(ECO_VARIANT))
 START_RESULTS := build/foyle_det/$(ECO_START)/results
 LAST_ROUND := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
+# Threads of each round as run 12 ran them (the rounds repeat exactly only at the same counts)
+ECO_ROUND_CORES := 7 8 7 7 8
+# Round 4's detailed route left 80 markers on the first net of its buffer; round 5 moves that
+# buffer and reroutes the net with none. Every other round fails on a marker (flow/eco.tcl).
+ECO_MARKER_ROUNDS := 4
+# A round's own sign-off run times it and writes the next round's parasitics; the last round is
+# signed off whole by eco-signoff. ECO_SIGNOFF_ONLY= (empty) runs every round's sign-off whole.
+ECO_SIGNOFF_ONLY ?= timing
 
 # Run a flow target on one round's folders at the ECO period
 eco_orfs = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/route.mk FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_FILES="$(DESIGN_FILES)" NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
+  DESIGN_FILES="$(DESIGN_FILES)" NUM_CORES=$(2) FLOW_VARIANT=$(ECO_VARIANT) \
   WORK_HOME=$(CURDIR)/$(1) RESULTS_DIR=$(CURDIR)/$(1)/results LOG_DIR=$(CURDIR)/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/objects \
   CLK_PERIOD=$(ECO_PERIOD)
@@ -34,15 +42,16 @@ $(ECO_SIGNOFF)/start/parasitics/slow_1p08V_125C.spef: $(START_RESULTS)/6_final.o
 # sign-off may fail while later rounds remain, but it must write the parasitics of the next.
 define eco_round
 $(ECO_DIR)/round$(1)/results/6_1_fill.odb: $(2) $(3) flow/eco.tcl flow/eco/round$(1).tcl $(ECO_SRAM_LIBS)
-	$$(call eco_orfs,$(ECO_DIR)/round$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$$(call eco_orfs,$(ECO_DIR)/round$(1),$(word $(1),$(ECO_ROUND_CORES))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_INPUT=$(abspath $(2)) ECO_PARASITICS=$(abspath $(dir $(3))) \
+	  ECO_ALLOW_MARKERS=$(if $(filter $(1),$(ECO_MARKER_ROUNDS)),1,0) \
 	  ECO_ROUND_SCRIPT=$(CURDIR)/flow/eco/round$(1).tcl ECO_SDC=$(CURDIR)/constraints/foyle_det_func.sdc \
 	  ECO_PERIOD=$(ECO_PERIOD)
 	test -s $$@
 	cp $(START_RESULTS)/scan_chains.txt $(ECO_DIR)/round$(1)/results/
 
 $(ECO_DIR)/round$(1)/results/6_final.gds: $(ECO_DIR)/round$(1)/results/6_1_fill.odb
-	$$(call eco_orfs,$(ECO_DIR)/round$(1)) do-6_report do-gds
+	$$(call eco_orfs,$(ECO_DIR)/round$(1),$(word $(1),$(ECO_ROUND_CORES))) do-6_report do-gds
 	test -s $(ECO_DIR)/round$(1)/results/6_final.odb && test -s $$@
 
 $(ECO_SIGNOFF)/round$(1)/parasitics/slow_1p08V_125C.spef: $(ECO_DIR)/round$(1)/results/6_final.gds

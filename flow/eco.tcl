@@ -216,7 +216,10 @@ if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
 }
-if {$markers} {
+# but a round that flow/eco.mk names in ECO_MARKER_ROUNDS, whose marked nets a later round reroutes
+if {$markers && [info exists ::env(ECO_ALLOW_MARKERS)] && $::env(ECO_ALLOW_MARKERS) == 1} {
+  utl::warn FLW 955 "The round's detailed route left $markers markers ($::env(REPORTS_DIR)/eco_route_drc.rpt); a later round reroutes their nets."
+} elseif {$markers} {
   utl::error FLW 954 "The round's detailed route left $markers markers ($::env(REPORTS_DIR)/eco_route_drc.rpt)."
 }
 
