@@ -386,8 +386,14 @@ The following limits of the hand-off remain whatever that status is.
   time reference rest on the testbench and the unit test of ``det_time_sync``.
 * The ECO rounds 3 to 5 of the 115 MHz revision (``flow/eco/round3.tcl`` to
   ``round5.tcl``) name cells and nets of run 11's routed database. The flow repeats
-  exactly only at the same thread counts, so a rebuild at other counts may not hold
-  those names; the rounds then stop with an error rather than edit other cells.
+  exactly only at the same thread counts, so the Makefile pins run 11's counts
+  (``GRT_CORES = 7`` for global routing, 8 for every other stage) and ``flow/eco.mk``
+  pins run 12's rounds (``ECO_ROUND_CORES = 7 8 7 7 8``). A rebuild at other counts may
+  not hold those names; the rounds then stop with an error rather than edit other cells.
+* Round 4's detailed route leaves 80 markers on the first net of its buffer, which
+  round 5 moves and reroutes with none. ``flow/eco.mk`` lets round 4 alone keep its
+  markers (``ECO_MARKER_ROUNDS``, warning FLW-955); every other round, the closure round
+  included, fails on a marker (FLW-954), and sign-off judges the last round's database.
 * The clock tree keeps seven wires that cross a bank stack, for which no net on the
   load's side switched within 150 ps, two of them in the trunk (0.43 and 0.33 ns of
   stage delay at slow in run 11's sign-off). Skew at the registers is 0.827 ns at slow.
