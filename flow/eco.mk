@@ -32,6 +32,10 @@ $(ECO_DIR)/objects/sram/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 	grep -q "max_capacitance : 0.064" $@
 
+# The start database is written with its GDS (make closure, for the closed base)
+$(START_RESULTS)/6_final.odb: $(START_RESULTS)/6_final.gds
+	test -s $@
+
 # Time the start database at the ECO period, for round 1's paths and parasitics
 $(ECO_SIGNOFF)/start/parasitics/slow_1p08V_125C.spef: $(START_RESULTS)/6_final.odb
 	signoff run signoff/foyle_det_eco.toml -D variant=$(ECO_START) -D start=$(ECO_START) \
@@ -53,6 +57,10 @@ $(ECO_DIR)/round$(1)/results/6_1_fill.odb: $(2) $(3) flow/eco.tcl flow/eco/round
 $(ECO_DIR)/round$(1)/results/6_final.gds: $(ECO_DIR)/round$(1)/results/6_1_fill.odb
 	$$(call eco_orfs,$(ECO_DIR)/round$(1),$(word $(1),$(ECO_ROUND_CORES))) do-6_report do-gds
 	test -s $(ECO_DIR)/round$(1)/results/6_final.odb && test -s $$@
+
+# The round's database is written with its GDS (the next round starts from it)
+$(ECO_DIR)/round$(1)/results/6_final.odb: $(ECO_DIR)/round$(1)/results/6_final.gds
+	test -s $$@
 
 $(ECO_SIGNOFF)/round$(1)/parasitics/slow_1p08V_125C.spef: $(ECO_DIR)/round$(1)/results/6_final.gds
 	signoff run signoff/foyle_det_eco.toml -D variant=$(ECO_VARIANT)/round$(1) -D start=$(ECO_START) \
