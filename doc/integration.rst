@@ -336,8 +336,8 @@ Views
 The views are built, never committed. ``make views`` builds one set for each
 revision, the base into ``build/foyle_det/base/views/`` and the ECO revision into
 ``build/foyle_det/eco/views/``. From a clean checkout it first runs the whole flow
-to GDS for the base (several hours), then the ECO rounds on the base's final
-database. The tools that it needs are listed in the README.
+to GDS for the base and its closure round (1 h 33 min in run 14), then the ECO rounds on
+the base's final database (about 70 minutes). The tools that it needs are listed in the README.
 
 .. list-table::
    :header-rows: 1

@@ -21,9 +21,12 @@ equivalence and gate-level simulation clean. The project's own checks passed on 
 (`runs/11_own_checks.txt`). Runs 10 and 11 (`runs/10_bank_routes_and_tree.rst`)
 guided global routing off the banks, repaired after the antenna reroutes, kept the
 clock tree's wires off the bank stacks and buffered every scan output; the closure
-round is in `runs/11_closure.rst`. This verdict comes from the sign-off command run on
-the development tree's build, not from `make signoff` on a clean checkout, which has
-not been run (about 2.5 hours of flow before the sign-off).
+round is in `runs/11_closure.rst`. `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout (run 14, `runs/14_clean_signoff.rst`) rebuilt run 11's closed database byte for
+byte and gave the same SIGNOFF PASS (29 passed) with every own check passing, 1 h 48 min
+after the checkout; its ECO step first stopped on a missing make rule (fixed in 4875ab5),
+and the same checkout's second `make signoff` rebuilt run 12's rounds byte for byte and
+ended with `signoff: every step passed`.
 
 The 115 MHz revision comes from five ECO rounds on that database (`runs/12_eco.rst`):
 two rounds of `repair_timing` and three by hand, 46 standard cells added, resized or
@@ -41,24 +44,40 @@ item.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | sign-off: setup +0.325 ns at slow, hold +0.015 ns; SIGNOFF PASS (margin aim 0.35 ns missed by 25 ps) | run 11 closed, 112c43d |
+| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | sign-off: setup +0.325 ns at slow, hold +0.015 ns; SIGNOFF PASS (margin aim 0.35 ns missed by 25 ps) | run 14 (clean `make signoff`, 38d3f36), database identical to run 11 closed |
 | Flow against sign-off | about 50 ps | closed base: +0.325 ns (`scripts/final_timing.tcl`) against +0.3255 ns; run 11 before closure: -0.054 against -0.0538 ns | run 11, 112c43d |
-| Core clock, eco | 115 MHz (8.695 ns) after ECO, at most 3% of cells changed | sign-off of round 5: setup +0.054 ns at slow, hold +0.015 ns, SIGNOFF PASS; 46 cells changed (0.06%, bound 2,295 of the base's 76,526) | run 12 round 5, f21ce1f |
+| Core clock, eco | 115 MHz (8.695 ns) after ECO, at most 3% of cells changed | sign-off of round 5: setup +0.054 ns at slow, hold +0.015 ns, SIGNOFF PASS; 46 cells changed (0.06%, bound 2,295 of the base's 76,526) | run 14 (clean `make signoff`, 4875ab5), rounds identical to run 12 |
 | Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4 |
 | Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4 |
 | Cancel iteration | at most 24 cycles | 21 (dense case, 12 passers into a full list) | bench `dense`, a031be4 |
 | Size | about 32,000 cells | 51,807 logic cells at LIST_DEPTH 16 | run 07, a031be4 |
-| Utilization | 53% on the routed design | 53.1% (own check on the closed base) | run 11 closed, 112c43d |
+| Utilization | 53% on the routed design | 53.1% (own check on the closed base) | run 14, 38d3f36 (= run 11 closed) |
 | Outline | about 1.6:1, die 4,441,000 to 4,486,000 um2 | core 2,662.08 x 1,663.20 um (1.60:1), die 2,671.68 x 1,670.76 um (4,463,700 um2) | run 08, a46cc50 |
 | Global routing | no overflow | 0 (Metal2 34.1%, Metal3 34.0%, Metal4 11.3%, Metal5 12.8%) | run 11, 2260359 |
-| DRC | no marker | router: 0; sign-off deck: 0 (main rules; extra rules not judged, see `make drc-extra` below) | run 11 closed, 112c43d |
-| Antenna | no violation | 0 | run 11 closed, 112c43d |
-| Static IR drop | 3% per rail | 0.113% VDD, 0.143% VSS (sign-off, at the assumed TopMetal2 crossings) | run 11 closed, 112c43d |
-| Power | reported | 80.1 mW (sign-off, typical) | run 11 closed, 112c43d |
-| Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | sign-off: clocks pass; own check: skew 0.827 ns slow, port registers within 0.305 ns of the mean, banks within 0.060 ns of their capture flops | run 11 closed, 112c43d |
-| Scan | every chain shifts | 9 chains flushed, no mismatch; every scan output buffered | run 11 closed, 112c43d |
+| DRC | no marker | router: 0; sign-off deck: 0 (main rules); the kit's extra rules: 0 (`make drc-extra`, `runs/14_drc_extra.txt`) | run 14, 38d3f36 (= run 11 closed) |
+| Antenna | no violation | 0 | run 14, 38d3f36 (= run 11 closed) |
+| Static IR drop | 3% per rail | 0.113% VDD, 0.143% VSS (sign-off, at the assumed TopMetal2 crossings) | run 14, 38d3f36 (= run 11 closed) |
+| Power | reported | 80.1 mW (sign-off, typical) | run 14, 38d3f36 (= run 11 closed) |
+| Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | sign-off: clocks pass; own check: skew 0.827 ns slow, port registers within 0.305 ns of the mean, banks within 0.060 ns of their capture flops | run 14, 38d3f36 (= run 11 closed) |
+| Scan | every chain shifts | 9 chains flushed, no mismatch; every scan output buffered | run 14, 38d3f36 (= run 11 closed) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (default draw); seed 2: 28 of 30; seed 3: 30 of 30 | 4b42936 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4b42936 |
+
+## Open items and known weaknesses
+
+- Size: 51,807 logic cells at LIST_DEPTH 16 against about 32,000 planned (`signoff/pending`,
+  `cell_count`); LIST_DEPTH 16 is the setting nearest the plan.
+- The kit's extra DRC rules ran once, on the closed base (no marker, 3 h 26 min); the ECO
+  revision's 46 changed cells were checked with the main rules only.
+- The base's setup margin is 0.325 ns against the aim of 0.35 ns (25 ps short); the
+  115 MHz revision passes with 46 of its 2,295 allowed cell changes.
+- ECO rounds 3 to 5 name cells of run 11's database: the build pins the thread counts at
+  which the flow repeats it (`doc/integration.rst`).
+- Seven clock-tree wires still cross a bank stack, two of them in the trunk; skew at the
+  registers is 0.827 ns at slow.
+- Four mutants of the default draw survive, with their reasons in `doc/verification.rst`;
+  the CAP clamp branch of `det_cancel` cannot be reached; sign-off's rtl check rests 2 of
+  23,123 compare points on random cycles, not on a proof.
 
 ## RTL freeze
 
@@ -117,23 +136,26 @@ tree's skew and the banks' clock offsets, utilization, and the four-state simula
 of the final netlist), and `make eco-signoff` (the whole sign-off of the ECO
 revision with `signoff/foyle_det_eco.toml`, the ECO's cell count against 3% of the
 base's standard cells, and scan shift). It fails if any of them fails; only the
-sign-off command's SIGNOFF PASS counts as signed off. It does not run in CI, and it
-has not yet been run from a clean checkout. On run 11 it was run on the development
-tree's build (`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`, 17 minutes after the
-GDS): the own checks passed, the sign-off run failed only on the then pending rows of
-slack and record, and the ECO rounds were stopped for a second round; a second whole
-sign-off run of the closed base alone gave SIGNOFF PASS. Run 11's flow took about 1.5
-hours, its closure round 16 minutes, a whole sign-off run 14. Run 11 used 8 threads for
-every stage but global routing (7), the closure round 8, and the ECO rounds 7, 8, 7, 7
-and 8; the flow repeats exactly only at the same counts, and ECO rounds 3 to 5 name cells
-of run 11's database, so a rebuild at other counts may stop in round 3.
+sign-off command's SIGNOFF PASS counts as signed off. It does not run in CI. From a
+clean checkout (run 14, `runs/14_clean_signoff.rst`) it took 1 h 33 min to the closed
+base's GDS, 14 minutes more to the base's verdict, and 115 minutes for the five ECO rounds
+and the sign-off runs beside them: 3 h 28 min in all. The flow repeats exactly only at
+the same thread counts, and ECO rounds 3 to 5 name cells of run 11's database, so the
+build pins run 11's and run 12's counts: 8 threads for every stage but global routing
+(`GRT_CORES = 7`), 8 for the closure round, and 7, 8, 7, 7 and 8 for the ECO rounds
+(`ECO_ROUND_CORES` in `flow/eco.mk`). At those counts run 14's databases were byte for
+byte run 11's and run 12's. Each ECO round's own sign-off run times it only
+(`ECO_SIGNOFF_ONLY = timing`; empty runs it whole); the last round is signed off whole by
+`make eco-signoff`.
 
 The kit's extra DRC rules are left out of both configurations (`[decks] extra_rules
 = false`), as a release run of over 10,000 cells does, because they took most of
 run 06's 4.7-hour sign-off run. `make drc-extra` runs them once on the closed base
-(`signoff/foyle_det_drc_extra.toml`, `--only drc`). Its run on the closed base had not
-ended after two hours beside the other runs, so the extra rules are not judged on the
-final database (`runs/11_drc_extra.txt`).
+(`signoff/foyle_det_drc_extra.toml`, `--only drc`). On the closed base, byte for byte the
+database that run 14 rebuilt, it passed with no marker in 3 h 26 min, most of it one
+single-threaded rule group (`runs/14_drc_extra.txt`; an earlier run was stopped
+unfinished after two hours, `runs/11_drc_extra.txt`). The ECO revision was not run with
+the extra rules.
 
 Other targets: `make synth`, `make floorplan`, `make place` (placement with
 timing repair), `make cts`, `make grt`, `make route`, `make final` (with
