@@ -32,10 +32,12 @@ ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   $(if $(CLK_PERIOD),CLK_PERIOD=$(CLK_PERIOD)) $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
 
 # Write a stage's input hash, touching the stamp only when it changes
+# make signoff runs several makes side by side that check the same stamps, so each writes its own
+# temporary file and only a changed hash replaces the stamp.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo "$(SETTINGS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(SETTINGS)"; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 .PHONY: drc-extra all synth floorplan place cts grt route final gds closure views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image image-final clean FORCE
