@@ -5,6 +5,9 @@ NUM_CORES ?= 8
 # the same counts, and the ECO rounds of flow/eco/ name cells of that database
 GRT_CORES ?= 7
 FLOW_HOME ?= /opt/orfs/flow
+# Clock tree: stock (the tree builder's, as in release 1.0) or planned (flow/clock_tree.tcl, the
+# tree of release 1.1, which is not yet closed or signed off)
+CLOCK_TREE ?= stock
 VARIANT ?= base
 RUN_DIR := build/foyle_det/$(VARIANT)
 RESULTS := $(RUN_DIR)/results
@@ -17,10 +20,10 @@ SYNTH_INPUTS := design.json $(DESIGN_FILES) constraints/foyle_det_flow.sdc flow/
 FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                     flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl flow/layer_rc.tcl
 PLACE_INPUTS := flow/scan.tcl
-CTS_INPUTS := flow/route.mk flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS := flow/route.mk flow/config.mk flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/pre_global_route.tcl flow/fastroute.tcl flow/bank_routing.tcl flow/post_global_route.tcl
 DRT_INPUTS := flow/detail_route.mk flow/pre_detail_route.tcl
-SETTINGS := CLK_PERIOD=$(CLK_PERIOD) PLACE_DENSITY=$(PLACE_DENSITY) DESIGN_FILES=$(DESIGN_FILES)
+SETTINGS := CLK_PERIOD=$(CLK_PERIOD) PLACE_DENSITY=$(PLACE_DENSITY) CLOCK_TREE=$(CLOCK_TREE) DESIGN_FILES=$(DESIGN_FILES)
 
 # Run the flow's stages in order, also under make -j
 ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -29,7 +32,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(CURDIR)/$(RUN_DIR) \
   RESULTS_DIR=$(CURDIR)/$(RESULTS) LOG_DIR=$(CURDIR)/$(RUN_DIR)/logs \
   REPORTS_DIR=$(CURDIR)/$(RUN_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(RUN_DIR)/objects \
-  $(if $(CLK_PERIOD),CLK_PERIOD=$(CLK_PERIOD)) $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
+  CLOCK_TREE=$(CLOCK_TREE) $(if $(CLK_PERIOD),CLK_PERIOD=$(CLK_PERIOD)) $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
 
 # Write a stage's input hash, touching the stamp only when it changes
 # make signoff runs several makes side by side that check the same stamps, so each writes its own
@@ -40,7 +43,7 @@ define stamp
 	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: drc-extra all synth floorplan place cts grt route final gds closure views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image image-final clean FORCE
+.PHONY: power-breakdown power-breakdown-fault check-power-targets drc-extra all synth floorplan place cts grt route final gds closure views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image image-final clean FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -87,10 +90,17 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
 	grep -E "^(Worst|Total|Instances)" $(RUN_DIR)/reports/place_timing.txt
 place: $(RESULTS)/3_place.odb
 
-# Clock tree, with the banks hung on their capture flops' leaves and timing repaired after it
+# Clock tree, with the banks hung on their capture flops' leaves and timing repaired after it.
+# The planned tree is built by flow/clock_tree.tcl from the floorplan in place of the tree builder.
 LATE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/route.mk
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.hash
+ifeq ($(CLOCK_TREE),planned)
+	$(LATE) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	test -s $(RESULTS)/4_1_cts.odb && test -s $(RESULTS)/4_cts.sdc
+	cp $(RESULTS)/4_1_cts.odb $@
+else
 	$(LATE) do-cts
+endif
 cts: $(RESULTS)/4_cts.odb
 
 # Global routing, with repair and antenna diodes
@@ -178,6 +188,22 @@ signoff: $(CLOSED_RESULTS)/6_final.gds
 drc-extra: $(CLOSED_RESULTS)/6_final.gds
 	signoff run signoff/foyle_det_drc_extra.toml -D variant=$(VARIANT)_closed --only drc -j $(NUM_CORES) \
 	  --out build/signoff/foyle_det_drc_extra
+
+# Power by group and the clock network's cells, levels and loads, from a sign-off run's power table
+# and extraction (SIGNOFF_OUT names the run, CHECKED its database)
+power-breakdown:
+	DESIGN_FILE=$(CHECKED)/6_final.odb SIGNOFF_OUT=$(SIGNOFF_OUT) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -exit -no_init scripts/power_breakdown.tcl > $(CHECKED)/power_breakdown.txt 2>&1; \
+	  status=$$?; grep -v "^\[INFO" $(CHECKED)/power_breakdown.txt; [ $$status = 0 ] && grep -q "^PASS" $(CHECKED)/power_breakdown.txt
+power-breakdown-fault:
+	DESIGN_FILE=$(CHECKED)/6_final.odb SIGNOFF_OUT=$(SIGNOFF_OUT) FLOW_HOME=$(FLOW_HOME) scripts/power_breakdown_fault.sh
+
+# Release 1.1's power and clock-tree targets, each beside its bound, from the power breakdown, the
+# clock-tree check and sign-off's report (REVISION=eco for the 115 MHz revision)
+REVISION ?= base
+check-power-targets:
+	REVISION=$(REVISION) SIGNOFF_OUT=$(SIGNOFF_OUT) BREAKDOWN=$(CHECKED)/power_breakdown.txt \
+	  CLOCK_TREE=$(CHECKED)/6_final.odb.slow.clock_tree.txt scripts/check_power_targets.py
 
 # Checks of the routed design, run on what the flow left, with a damaged copy for each
 check-route: check-scan check-clock-tree check-utilization

@@ -110,3 +110,85 @@ the test or run that covers it.
      - One total order for picking and dropping: energy, then lower bin, then
        lower delay, whatever the insertion time.
      - Run ``edges`` (equal energies), run ``dense``
+
+Clock tree of release 1.1
+-------------------------
+
+The clock tree was replanned for power (:doc:`specification`, Clock tree) and the new
+section was checked in the same way before the tree was adopted, from the requirements and
+the section alone. Each row is a fault that a worked case showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ingress threshold gates clock 116 flip-flops each from x = 100 to 2,620 um, and a
+       cancellation row gate 64 over up to 1,456 by 427 um. Matching stage counts leaves
+       them 0.4 to 0.6 ns behind the free flip-flops (skew 0.56 ns against 0.45), and at
+       the fast corner a scan hop into a row register misses hold by about 0.14 ns.
+     - high
+     - A gate whose flip-flops lie on both sides of a bank stack is cloned, one gate for
+       each part, and each gate moves to the centre of its flip-flops. Once timed, a gate
+       more than 60 ps off the mean moves to the tree net whose arrival suits it.
+     - Run 17 (placed tree: skew 0.67 ns at slow, against 2.59 ns before cloning)
+   * - C2
+     - The insertion estimate of 1.4 to 1.7 ns does not follow from seven stages of 0.15 to
+       0.2 ns. With the buffers sized to just meet 0.25 ns of slew, the trunk, centre and
+       upper stages take 0.27 to 0.37 ns each, so a free flip-flop sees 2.05 to 2.15 ns.
+     - medium
+     - The buffers above the leaves are sized for 0.15 ns of slew, the centre buffer is
+       gone (each region's top drives its own branch), and the insertion is stated from
+       the timed tree.
+     - Run 17 (mean 2.03 ns at slow on the placed tree, 2.20 ns at global routing)
+   * - C3
+     - In the east strip's north half, 32 gates of 28 and 64 flip-flops enter at level 4,
+       but an equal share of the region's fanout gives only 3 level-4 buffers, 24 load
+       slots for 41 loads. The kit's fanout limit of 8 would be broken.
+     - high
+     - Each level's number of buffers is set from the room that the level above needs for
+       the gates entering there, and the build stops with an error if a level would
+       exceed 8.
+     - Run 17 (no clock net above 8 loads; sign-off's fanout check)
+   * - C4
+     - Band A's 1,016 flip-flops fill its 127 leaves of 8, so its four banks' clock pins
+       and any port register that moves find no leaf with room.
+     - high
+     - Leaves take 7 sinks, one under the limit.
+     - Run 17 (all eight banks hung within 0.102 ns of their capture flip-flops)
+   * - C5
+     - One centre buffer drives 5,002 um of branch wire (0.60 to 0.76 pF), more than a
+       buf_16 can drive under 0.25 ns of slew, and the east branches cross the map column
+       where no buffer can stand.
+     - medium
+     - The centre buffer is removed, and each region's top buffer stands at the end of the
+       trunk and drives its own branch.
+     - Run 17
+   * - C6
+     - The power estimate counts only pin capacitance. A buf_2 uses 0.020 pJ a cycle inside
+       against 0.0038 pJ for its input, so 1,150 buffers cost about 2.5 mW, not 0.6 mW, and
+       the gated subtrees alone would cost 14.7 mW while open.
+     - medium
+     - The budget is derived from release 1.0's measured breakdown (the gated branches took
+       0.7 mW of 24.2 mW on the workload) and the buffers' internal energy, and the
+       breakdown of each new tree is measured the same way.
+     - Run 16 (``make power-breakdown``)
+   * - C7
+     - A delay cell in front of a leaf adds 0.31 ns at slow, 70% of the skew aim, so it
+       cannot balance branches that differ by 0.10 ns.
+     - low
+     - No delay cell is used. Regions are balanced by taking buffers one size down, and
+       leaves by one size up or down.
+     - Run 17 (region means within 70 ps on the placed tree)
+   * - C8
+     - The floorplan section gave a core of 2,560.32 by 1,598.94 um, while the placed core
+       that the tree is planned on is 2,662.08 by 1,663.20 um.
+     - low
+     - The floorplan section gives the outline of the database, with the 1.54 growth
+       factor that sizes it.
+     - Runs 07 and 14

@@ -239,14 +239,71 @@ output word between clock edges. Clock gates are open while the reset is active.
 In ``test_mode`` the reset synchronizers are bypassed so that the reset ports
 reach the flip-flops directly.
 
-The clock tree is built after placement with its buffers 200 um apart on Metal3 to
-Metal5. The banks' clock pins are taken off the tree before it is built and each is then
-hung on the leaf whose arrival is nearest the mean arrival at the flip-flops that
-capture that bank's read data, because the read path is the longest in the block and
-a bank clocked late loses the difference from it. The banks' early clock offset is
-therefore zero by design. In run 08 the eight banks lie between 0.036 ns early and
-0.068 ns late against their capture flip-flops (placement parasitics, slow corner).
-Port registers more than 150 ps from the clock's mean arrival move to a nearer leaf.
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk`` is planned from the floorplan and built by the project's own script
+(``flow/clock_tree.tcl``) in place of the stock tree builder. Release 1.0's stock tree spent
+24.2 mW of the block's 80.1 mW on the workload: 2,147 sg13g2_buf_16 among 2,611 clock cells
+for 6,840 flip-flops, five buf_16 in a chain at the root used as delay, and dummy loads, with
+2.865 ns of mean insertion and 0.825 ns of skew at the slow corner (runs/16).
+
+The tree has these parts:
+
+* One buffer next to the ``clk`` pin, so that the port drives a single input.
+* A trunk of 835 um from the pin up the channel to the centre of the macro field, on Metal4
+  and Metal5 like every clock wire. Every bank blocks Metal1 to Metal4, so a clock wire can
+  cross a column from west to east on Metal5, never from south to north.
+* At the end of the trunk, the top buffer of each of five regions: band A and band B, the
+  west strip, and the north and south halves of the east strip. Each drives its own branch,
+  so that no single buffer drives the 5,000 um of all branches. The east strip has two
+  regions because it holds 58 of the 66 clock gates and about 900 of the free flip-flops.
+* Below each top, a subtree of five levels. Each region's sinks are halved along the longer
+  side of their box until each group fits under one buffer. A leaf drives up to 7 sinks, one
+  under the kit's fanout limit of 8, so that every bank's clock pin and every port register
+  that moves later finds a leaf with room. The levels above share the rest of the region's
+  fanout equally, with room kept at each level for the clock gates that enter there. Each
+  buffer sits at the centre of its group, moved off any bank.
+* Each clock gate whose flip-flops lie on both sides of a bank stack is cloned, one
+  sg13g2_slgcp_1 on the same enable for each part, and every such gate moves to the centre of
+  its flip-flops. The ingress thresholds, for example, clock 116 flip-flops from x = 100 to
+  2,620 um, and one gate there cannot drive a subtree that arrives with the rest.
+* Each gate gets its own subtree, built the same way, with its top buffer next to the gate.
+  The gate first enters its region's subtree at the level where its flip-flops see as many
+  stages as the free ones (a gate with h levels below it is driven from level h + 2). Once
+  the tree is sized and timed, a gate whose flip-flops miss the free flip-flops' mean by more
+  than 60 ps moves to the tree net within 400 um whose arrival brings them nearest the mean,
+  and the move is kept only if it gains at least 30 ps.
+* Each buffer is the smallest of sg13g2_buf_2, buf_4, buf_8 and buf_16 whose output slew at
+  the slow corner stays under 0.25 ns at a leaf and 0.15 ns above, where few buffers drive
+  long wires and each stage's delay adds to every sink.
+
+The depth follows from the counts. The largest regions hold about 1,000 free flip-flops and
+the largest gates 136, so a gate's subtree needs three levels and its region five. From the
+pin to a free flip-flop there are then six buffers, and five buffers, a gate and its subtree on
+a gated branch. The tree is balanced by its topology and then by size, never by a buffer chain
+at the root. A region that arrives early against the latest one has its buffers taken one size
+down, a whole level at a time from its top, which delays it and saves power. A leaf whose
+flip-flops miss the mean by more than 60 ps goes one size up when late and one size down when
+early. A delay cell would be too coarse for this (sg13g2_dlygate4sd1_1 adds 0.31 ns at the slow
+corner, two thirds of the skew aim), so none is used.
+
+The power follows from the capacitance that switches and from the cells' internal energy. At
+1.2 V and 110 MHz, 1 pF switched every cycle costs 0.158 mW. The 6,791 flip-flop clock pins of
+``clk`` (2.98 fF each) are 20.2 pF whatever the tree, and release 1.0's tree added 37 pF of
+buf_16 inputs and 59 pF of wire (runs/16). Half of the flip-flops sit behind clock gates,
+whose subtrees switch only while the gate is open, and on the workload the gated branches took
+0.7 mW of the 24.2 mW. The new tree's 1,300 or so buffers are mostly buf_2 (2.66 fF in, about
+0.02 pJ a cycle inside), so the free tree's buffers, wires and pins are budgeted at about 8 mW
+and the gated branches at their release 1.0 share. The aim is 12 mW for the clock network.
+
+The banks' clock pins are taken off the net before the tree is built and each is then hung on
+the leaf whose arrival is nearest the mean arrival at the flip-flops that capture that bank's
+read data, because the read path is the longest in the block and a bank clocked late loses the
+difference from it. The banks are held within 150 ps of those flip-flops. Port registers more
+than 150 ps from the clock's mean arrival move to a nearer leaf, and sign-off holds them within
+0.5 ns of it. The tree of ``tref_clk`` drives its 49 flip-flops from one buffer at its pin
+through two levels.
 
 Every flip-flop is a scan flip-flop. Chains 0 to 7 are in the clk domain and chain 8
 in the ``tref_clk`` domain, so no chain crosses clocks. Clock gates are
@@ -257,13 +314,12 @@ Floorplan
 ---------
 
 The core is a rectangle of about 1.6:1, long from west to east, between the
-correlator and the demodulator. Its area is the synthesized standard-cell area
-times 1.3 (scan flip-flops, clock tree, repair buffers, ties and hold cells) plus
-the 1.20 mm2 of the eight banks, over the utilization target of 53%.
-``flow/outline.tcl`` computes it from the synthesized netlist. For the design at
-LIST_DEPTH 16 (746,613 um2 of cells, 1,200,819 um2 of banks) it gives a core of
-2,560.32 by 1,598.94 um (4.10 mm2, 1.60:1), and the placed design sits at 53.0%
-(runs/03).
+correlator and the demodulator. Its area is the standard cells as routed plus the
+1.20 mm2 of the eight banks, over the utilization target of 53%. ``flow/outline.tcl``
+computes it from the synthesized netlist. Scan, the tree, repair and antenna diodes grew
+the cells of run 06 from 746,438 um2 as synthesized (buffers apart) to 1,150,337 um2
+routed, 1.54 times, so the outline sizes the core for 1.54 times the synthesized cells. For the design at LIST_DEPTH 16 it gives a core of 2,662.08 by 1,663.20 um
+(4.43 mm2, 1.60:1), and the routed base sits at 53.1% (runs/07, runs/14).
 
 .. code-block:: text
 

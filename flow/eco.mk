@@ -105,6 +105,11 @@ eco-signoff: $(ECO_DIR)/results/6_final.gds
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "eco-signoff: every step passed"
 
+# The kit's extra DRC rules, once on the last round's database (left out of the revision's configuration)
+drc-extra-eco: $(LAST_ROUND)/results/6_final.gds
+	signoff run signoff/foyle_det_eco_drc_extra.toml -D variant=$(ECO_VARIANT)/round$(lastword $(ECO_ROUNDS)) \
+	  -D start=$(ECO_START) --only drc -j $(NUM_CORES) --out build/signoff/foyle_det_eco_drc_extra
+
 # Hand-off views of a revision: GDS, LEF abstract, Liberty at each corner, netlists with and
 # without supplies, SPEF at each corner and SDC for each mode. Each Liberty view is written in a
 # session that loads only its own corner.
@@ -134,4 +139,4 @@ $(eval $(call revision_views,base,$(CLOSED),signoff/foyle_det.toml,-D variant=$(
 $(eval $(call revision_views,eco,$(ECO_DIR),signoff/foyle_det_eco.toml,-D variant=$(ECO_VARIANT) -D start=$(ECO_START),$(ECO_PERIOD)))
 views: views-base views-eco
 
-.PHONY: eco eco-count eco-count-fault eco-signoff views
+.PHONY: eco eco-count eco-count-fault eco-signoff drc-extra-eco views

@@ -9,6 +9,11 @@
 # (2 to 5 pins, under 200 um) and drives only its own registers, so the extra spacing buys
 # little there: every net behind a clock gate goes on the default rule. The nets of the free
 # clocks (clk, its register trunk clk_regs, and tref_clk) keep theirs.
+# The planned tree gives no net a non-default rule, so there is nothing to free.
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "planned"} {
+  puts "Planned clock tree: no non-default rule to take off"
+  return
+}
 set block [ord::get_db_block]
 set freed 0
 foreach net [$block getNets] {

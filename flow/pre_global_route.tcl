@@ -11,7 +11,13 @@
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+# The planned tree's clock wires take Metal4 and Metal5 only. On Metal3 (1.54 ohm/um against
+# 0.63 and 0.68) the branches to the east strip arrived 0.7 ns after band B at global routing.
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "planned"} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+} else {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+}
 source [file join [file dirname [info script]] bank_routing.tcl]
 
 # Add antenna diodes at the banks

@@ -6,6 +6,7 @@ cd "$root" || exit 1
 RESULTS=${RESULTS:-build/foyle_det/base/results}
 design=${DESIGN_FILE:-$RESULTS/6_final.odb}
 threads=${NUM_CORES:-4}
+corners=${CORNERS:-slow fast}
 
 if [ ! -f "$design" ]; then
   echo "FAIL: $design is missing"
@@ -14,7 +15,7 @@ fi
 
 # Run each corner in a session of its own
 failed=0
-for corner in slow fast; do
+for corner in $corners; do
   echo "Corner $corner"
   DESIGN_FILE=$design CORNER=$corner openroad -exit -no_init -threads "$threads" scripts/check_clock_tree.tcl \
     > "$design.$corner.clock_tree.txt" 2>&1
@@ -31,4 +32,4 @@ if [ $failed -ne 0 ]; then
   echo "FAIL: clock tree checks failed at $failed corners"
   exit 1
 fi
-echo "PASS: clock tree at both corners"
+echo "PASS: clock tree at the corners $corners"

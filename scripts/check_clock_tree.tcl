@@ -6,6 +6,7 @@ set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/o
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib}
+  typ {sg13g2_stdcell_typ_1p20V_25C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib}
   fast {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib}
 }
 if {![dict exists $libraries $corner]} {
@@ -57,7 +58,7 @@ if {$routed} {
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
-  set factor [dict get {slow 1.12 fast 0.88} $corner]
+  set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   adjust_rc -cc_factor $factor -gndc_factor $factor
   set spef [file rootname $design_file].$corner.clock_tree.spef
   write_spef $spef
