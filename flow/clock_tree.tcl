@@ -114,7 +114,7 @@ proc drive_groups {groups prefix level {place {}}} {
     set buffer [odb::dbInst_create $::block $master $name]
     $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block "${name}_out"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach node $group {

@@ -1,10 +1,10 @@
-Run 17: the planned clock tree, from placement to global routing
-================================================================
+Run 17: the planned clock tree, from placement to the routed database
+=====================================================================
 
 Release 1.0's placed database (run 15, the same as run 11's) was given the clock tree of
 the specification's Clock tree section, built by ``flow/clock_tree.tcl``
-(``make cts CLOCK_TREE=planned``), and judged after the tree and after global routing with
-the clock-tree check, beside release 1.0's tree at the same stages. The trials ran in
+(``make cts CLOCK_TREE=planned``), and judged after the tree, after global routing and on the
+routed database, beside release 1.0's tree at the same stages. The trials ran in
 scratch folders on copies of the placed database, 4 to 6 threads each.
 
 Trials on the placed design
@@ -124,9 +124,80 @@ global routing still ended with no overflow (Metal4 10.6%, Metal5 12.8%), so
 route estimate reads long for clock nets: release 1.0's tree read 3.517 ns and 1.560 ns
 there, and 2.865 ns and 0.827 ns at sign-off.
 
+Detailed routing and sign-off's view
+------------------------------------
+
+With no overflow and the stage's setup at +0.178 ns, the Metal4 and Metal5 trial was
+detail-routed (6 threads): 0 markers after 9 rounds, no antenna violation, and the final
+report's database. The first sign-off run on it (``--only parasitics,power,clocks,timing``)
+failed its parasitics check on 1,355 nets: the script had named each buffer's output net
+after the buffer, and a net and an instance of one name share one entry of the SPEF name
+map, so those nets read back without their wires. The project's clock-tree check had read
+the same extraction and reported an ideal tree (0.96 ns mean, 0.27 ns skew at slow) without
+a warning. Two fixes followed: the script names each output net ``<buffer>_out``, and the
+clock-tree check now fails on any loaded clock net without parasitics (it fails on that
+database with 1,355 nets, and finds none on release 1.0's, whose tree leaves six delay
+buffers with no load). The routed database's nets were renamed
+the same way in a copy and judged again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed and extracted, before closure
+     - Release 1.0 (signed off, after closure)
+     - Planned tree (no closure round)
+   * - Sign-off's ``power_mw``, workload at 9.090 ns
+     - 80.08 mW
+     - 62.45 mW
+   * - Clock network (sign-off's ``clock_power_mw``)
+     - 24.23 mW
+     - 7.24 mW
+   * - Registers, logic, macros
+     - 19.37, 10.00, 26.47 mW
+     - 19.13, 9.61, 26.47 mW
+   * - Mean insertion of ``clk``, slow / typical / fast (own check)
+     - 2.865 / 1.872 / 1.317 ns
+     - 1.529 / 1.019 / 0.720 ns
+   * - Skew of ``clk`` at slow (own check)
+     - 0.827 ns
+     - 0.659 ns
+   * - Port registers from the mean, slow
+     - +0.305 ns
+     - -0.275 ns
+   * - Setup at slow (sign-off)
+     - +0.325 ns
+     - +0.158 ns
+   * - Hold (sign-off)
+     - +0.015 ns
+     - -0.051 ns at slow, 3 to 4 endpoints at bank data inputs
+   * - Clock-pin slew at typical (sign-off, at most 150 ps)
+     - pass
+     - 175 ps, 65 of 6,840 pins over
+
+The power aims are met with room: the clock network takes 7.2 mW against 12 mW, and the
+block 62.5 mW against 68.0 mW, before any closure repair. Mean insertion is 1.53 ns against
+2.0 ns. Skew misses its 0.45 ns aim: on the routed extraction the west strip's free
+flip-flops arrive at 1.35 ns on average, the east strip's south half at 1.57 ns, and the
+cancellation rows' gated flip-flops up to 1.90 ns, while each region's free flip-flops
+spread over 0.3 to 0.4 ns. The regions were balanced on the Metal4 estimate, which read
+the west and east strips differently from the routed wires. The hold misses are the kind
+that release 1.0's closure round repairs. The 65 slow clock pins are leaves sized for
+0.25 ns of slew at slow, which reads 175 ps at typical after routing: the leaves need a
+tighter bound.
+
+The flow's own pictures of the routed trial show the tree by region
+(``runs/17_placed_clock_tree.png``, the tree step's view at the slow corner, and
+``runs/17_routed_clock_tree.png``, the final report's clock view): the trunk up the channel
+from the ``clk`` pin, the branches to the strips across the middle bank pairs on Metal5,
+and the bands' subtrees. They were taken from ``reports/cts_slow_clk_layout.webp.png`` and
+``reports/final_clocks.webp.png`` of the trial and reduced to 1,200 pixels and 64 colours.
+
+.. image:: 17_placed_clock_tree.png
+
 Not done
 --------
 
-The planned tree has not been detail-routed, closed or signed off, and its power has not
-been measured on the workload. The power figures above are report_power at a flat
-activity, for comparison only.
+The planned tree has not been closed or signed off whole, and release 1.1's ECO rounds do
+not exist yet. Next: leaves sized for 0.2 ns at slow, region and gate balancing against
+the flow's route estimate rather than the Metal4 estimate, then the closure round, both
+sign-offs and the new rounds.

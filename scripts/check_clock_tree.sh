@@ -20,7 +20,7 @@ for corner in $corners; do
   DESIGN_FILE=$design CORNER=$corner openroad -exit -no_init -threads "$threads" scripts/check_clock_tree.tcl \
     > "$design.$corner.clock_tree.txt" 2>&1
   status=$?
-  sed -n '/^Registers/,$p' "$design.$corner.clock_tree.txt"
+  sed -n '/^Parasitics\|^Registers/,$p' "$design.$corner.clock_tree.txt"
   grep -q "^PASS: clock tree" "$design.$corner.clock_tree.txt" || status=1
   if [ $status -ne 0 ]; then
     grep -E "^(Error|\[ERROR)" "$design.$corner.clock_tree.txt"

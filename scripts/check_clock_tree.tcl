@@ -91,6 +91,39 @@ proc check {ok message} {
   }
 }
 
+# Fail on a clock net that the extraction left without parasitics
+# A net that the extraction wrote under a name that an instance shares reads back without its
+# wires, and the tree then looks ideal (the planned tree's first routed trial read 0.96 ns).
+if {$routed} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    puts "FAIL: the parasitic annotation report was not read"
+    exit 1
+  }
+  set bare {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)/(\S+)$} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    set clock_net [expr {[$net getSigType] eq "CLOCK"}]
+    set loads 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      incr loads
+      if {[[$load getMTerm] getName] in {CLK A_CLK}} { set clock_net 1 }
+    }
+    # A net with no load has nothing to time (release 1.0's tree left six delay buffers so)
+    if {$clock_net && $loads} { lappend bare [$net getName] }
+  }
+  puts "Parasitics ($corner)"
+  check [expr {[llength $bare] == 0}] "clock nets without or with partial parasitics: [llength $bare] [lrange $bare 0 4]"
+}
+
 # Late arrival of the rising clock at a pin, in ns
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]

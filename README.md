@@ -12,33 +12,43 @@ IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist macros, for 110 MHz
 
 ![Routed design, run 11](runs/11_routed.png)
 
-**Both revisions are signed off: the base at 110 MHz and the ECO revision at 115 MHz.** Run 11's closed database
-(`build/foyle_det/base_closed`: run 11's flow and one closure round, commit 112c43d)
-gave SIGNOFF PASS with 29 checks passed and the figures recorded in
-`runs/signoff.csv` (`runs/11_closed_signoff.txt`): setup +0.325 ns at slow, hold
-+0.015 ns, clock, electrical, DRC (without the extra rules), LVS, antenna, IR, power,
-equivalence and gate-level simulation clean. The project's own checks passed on it
-(`runs/11_own_checks.txt`). Runs 10 and 11 (`runs/10_bank_routes_and_tree.rst`)
-guided global routing off the banks, repaired after the antenna reroutes, kept the
-clock tree's wires off the bank stacks and buffered every scan output; the closure
-round is in `runs/11_closure.rst`. `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout (run 14, `runs/14_clean_signoff.rst`) rebuilt run 11's closed database byte for
-byte and gave the same SIGNOFF PASS (29 passed) with every own check passing, 1 h 48 min
-after the checkout; its ECO step first stopped on a missing make rule (fixed in 4875ab5),
-and the same checkout's second `make signoff` rebuilt run 12's rounds byte for byte and
-ended with `signoff: every step passed`.
+**Release 1.0 is the current release: the base is signed off at 110 MHz and the ECO
+revision at 115 MHz.** Run 11's closed database (run 11's flow and one closure round,
+`runs/11_closure.rst`) gave SIGNOFF PASS foyle_det with 29 checks passed: setup +0.325 ns
+at slow, hold +0.015 ns, clock, electrical, DRC, LVS, antenna, IR, power, equivalence and
+gate-level simulation clean (`runs/11_closed_signoff.txt`), and the project's own checks
+passed on it (`runs/11_own_checks.txt`). The 115 MHz revision comes from five ECO rounds on
+that database (`runs/12_eco.rst`): 46 standard cells added, resized or moved over the rounds
+(0.06%; bound 3%, 2,295 cells), and SIGNOFF PASS foyle_det_eco with 30 checks passed
+(`runs/12_eco_signoff.txt`). The views, databases and GDS are built, not committed: `make
+views` rebuilds them. `signoff/pending` lists every open item.
 
-The 115 MHz revision comes from five ECO rounds on that database (`runs/12_eco.rst`):
-two rounds of `repair_timing` and three by hand, 46 standard cells added, resized or
-moved (0.06%; bound 3%, 2,295 cells). Round 5's database gave SIGNOFF PASS
-foyle_det_eco with 30 checks passed (`runs/12_eco_signoff.txt`): setup and hold at
-8.695 ns, frozen logic, ports, pins, outline and clock tree, equivalence, DRC, LVS and
-the cell-count goal; the ECO's own count and scan shift passed (`runs/12_eco_count.txt`).
-Release 1.0 (tag `v1.0`): `signoff run --release` gave SIGNOFF PASS for both revisions
-(`runs/13_release_base.txt`, 30 passed; `runs/13_release_eco.txt`, 31 passed), and
-`make views` wrote the hand-off views of each (`runs/11_views.txt`, `runs/12_views.txt`).
-The views, databases and GDS are built, not committed: `make views` rebuilds them. `signoff/pending` lists every open
-item.
+Release 1.1, a clock tree redesigned for power on both revisions, is in progress and not
+released (runs 16 and 17). Its chip-level clock balance will differ: the planned tree puts
+the mean clock arrival about 1.3 ns earlier at slow than release 1.0's, so the chip's clock
+balance to the block must be redone for it.
+
+## Releases
+
+| Release | Commit | Clean `make signoff` | Release runs | Content |
+|---|---|---|---|---|
+| 1.0 | 2cf3358 | run 15 (`runs/15_release_1_0.rst`) | `signoff run --release` on each revision (`runs/13_release_base.txt`, 30 passed; `runs/13_release_eco.txt`, 31 passed), made on commit 8125c3a's build | base at 110 MHz and ECO revision at 115 MHz (five rounds), stock clock tree |
+
+To rebuild a release, check out its commit and run `make signoff` (about 3.5 hours on a
+machine with 15 cores). For release 1.0, run 15 rebuilt from a clean checkout of 2cf3358
+the base with the same sign-off figures as run 11 and the 115 MHz revision with the same as
+run 12, and every step of `make signoff` passed in that one run. The release runs of
+`runs/13_*` gave the same figures on 8125c3a's build. Commit 2cf3358 differs from the commit
+before it only in how a stage's input hash is written: a clean `make signoff` of db5a98e
+stopped at its ECO step because the makes that run side by side removed each other's
+temporary file (run 15). The kit's extra DRC rules passed on the base's GDS of release 1.0
+(`runs/14_drc_extra.txt`); they have not yet run on its 115 MHz GDS (`make drc-extra-eco`).
+
+Sign-off's `eco_cells_changed` of the 115 MHz revision is 44, and the ECO's own count
+(`make eco-count`) is 46. Sign-off compares the final database with the start database
+only, while the own count adds every cell that any round added, resized or moved, so it also
+counts the cells that one round changed and a later round put back. Both are within the
+bound of 2,295.
 
 ## Targets and results
 
@@ -60,15 +70,27 @@ item.
 | Power | reported | 80.1 mW (sign-off, typical) | run 14, 38d3f36 (= run 11 closed) |
 | Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | sign-off: clocks pass; own check: skew 0.827 ns slow, port registers within 0.305 ns of the mean, banks within 0.060 ns of their capture flops | run 14, 38d3f36 (= run 11 closed) |
 | Scan | every chain shifts | 9 chains flushed, no mismatch; every scan output buffered | run 14, 38d3f36 (= run 11 closed) |
+| Clock network power (release 1.1) | at most 12 mW on the workload at 9.090 ns | release 1.0: 24.2 mW (2,611 clock cells, 2,147 of them buf_16); planned tree, routed before closure: 7.2 mW | run 16; run 17, 2cc2628 |
+| Total power (release 1.1) | at most 68.0 mW base, 71.1 mW eco | release 1.0: 80.1 mW base, 83.7 mW eco; planned tree, routed before closure: 62.5 mW base | run 15; run 17 |
+| Mean insertion of `clk` (release 1.1) | at most 2.0 ns at slow | release 1.0: 2.865 ns; planned tree, routed before closure: 1.529 ns | run 15; run 17 |
+| Skew of `clk` (release 1.1) | at most 0.45 ns at slow | release 1.0: 0.827 ns; planned tree, routed before closure: 0.659 ns (missed) | run 15; run 17 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (default draw); seed 2: 28 of 30; seed 3: 30 of 30 | 4b42936 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4b42936 |
 
 ## Open items and known weaknesses
 
+- Release 1.1 is not built: the planned clock tree (`CLOCK_TREE=planned`) has been routed
+  once (run 17): 62.5 mW in all and 7.2 mW in the clock network, 1.53 ns of mean insertion,
+  but 0.66 ns of skew against 0.45, 65 clock pins over 150 ps of slew at typical, and hold
+  misses at bank inputs before closure. It still needs that skew and slew, closure at 110 MHz,
+  new ECO rounds for 115 MHz that find their cells by path instead of by name, both
+  sign-offs, the extra DRC rules on both GDS, and its power on the workload. `make
+  check-power-targets` prints release 1.1's targets beside their bounds; on release 1.0
+  all four miss.
+- The kit's extra DRC rules have not run on release 1.0's 115 MHz GDS (`make drc-extra-eco`,
+  about 3.5 hours).
 - Size: 51,807 logic cells at LIST_DEPTH 16 against about 32,000 planned (`signoff/pending`,
   `cell_count`); LIST_DEPTH 16 is the setting nearest the plan.
-- The kit's extra DRC rules ran once, on the closed base (no marker, 3 h 26 min); the ECO
-  revision's 46 changed cells were checked with the main rules only.
 - The base's setup margin is 0.325 ns against the aim of 0.35 ns (25 ps short); the
   115 MHz revision passes with 46 of its 2,295 allowed cell changes.
 - ECO rounds 3 to 5 name cells of run 11's database: the build pins the thread counts at
@@ -157,6 +179,17 @@ single-threaded rule group (`runs/14_drc_extra.txt`; an earlier run was stopped
 unfinished after two hours, `runs/11_drc_extra.txt`). The ECO revision was not run with
 the extra rules.
 
+`CLOCK_TREE=planned` builds the clock tree of release 1.1 (`flow/clock_tree.tcl`, the
+specification's Clock tree section) in place of the stock tree builder's, and routes clock
+nets on Metal4 and Metal5. It is not yet closed, and the ECO rounds of `flow/eco/` name cells
+of the stock tree's database, so `make signoff` passes only with the default
+`CLOCK_TREE=stock`. `make power-breakdown` splits sign-off's power of a revision into the
+clock network, registers, logic and macros and lists the clock network's cells, levels
+and loads (`CHECKED=` the results folder, `SIGNOFF_OUT=` the sign-off run), and `make
+check-power-targets` prints release 1.1's targets against it (`REVISION=eco` for the
+115 MHz revision). `make drc-extra-eco` runs the kit's extra DRC rules on the last ECO
+round.
+
 Other targets: `make synth`, `make floorplan`, `make place` (placement with
 timing repair), `make cts`, `make grt`, `make route`, `make final` (with
 `scripts/final_timing.tcl`, which extracts the routed design as sign-off does and
@@ -169,8 +202,8 @@ shift, clock tree and utilization on the routed design; `CHECKED=` names another
 results folder), `make early`,
 `make power-sources` (writes `signoff/power_sources.toml`, the assumed crossings
 of the chip's TopMetal2 straps every 150 um, from the grid), and
-`make check-floorplan-fault` and `make check-route-fault`, which show the checks
-failing on damaged copies, and `make image-final` (a picture of the routed GDS).
+`make check-floorplan-fault`, `make check-route-fault` and `make power-breakdown-fault`,
+which show the checks failing on damaged copies, and `make image-final` (a picture of the routed GDS).
 `scripts/fit_layer_rc.py` writes `flow/layer_rc.tcl`, the flow's layer capacitances
 fitted to a routed design's extraction (run 06), scaled for each corner. A stage is
 rebuilt when the content of its inputs changes. Results go to
