@@ -198,6 +198,40 @@ Not done
 --------
 
 The planned tree has not been closed or signed off whole, and release 1.1's ECO rounds do
-not exist yet. Next: leaves sized for 0.2 ns at slow, region and gate balancing against
-the flow's route estimate rather than the Metal4 estimate, then the closure round, both
-sign-offs and the new rounds.
+not exist yet.
+
+Neither placement estimate predicts the routed order of the regions. After the whole tree
+step, the free flip-flops' means read, west, band A, band B, east north and east south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate, slow
+     - West
+     - Band A
+     - Band B
+     - East north
+     - East south
+   * - Placement, flow's wire (1.32 ohm/um)
+     - 2.181
+     - 1.942
+     - 1.815
+     - 2.161
+     - 2.132
+   * - Placement, Metal4
+     - 1.856
+     - 1.766
+     - 1.626
+     - 1.787
+     - 1.766
+   * - Routed, sign-off's extraction
+     - 1.354
+     - 1.507
+     - 1.495
+     - 1.463
+     - 1.573
+
+The west branch runs straight across the accumulate column on Metal5, and both estimates
+read it slow. Next: leaves sized for 0.2 ns at slow, and the regions, gates and leaves
+balanced again on the routed tree's extraction, as a scripted step after routing that
+resizes tree buffers only, then the closure round, both sign-offs and the new ECO rounds.
