@@ -95,6 +95,17 @@ proc split_groups {nodes groups} {
                  [split_groups [lrange $nodes $count end] [expr {$groups - $low_groups}]]]
 }
 
+# Give the centre of some nodes, moved off any bank
+proc centre_of {nodes} {
+  set sx 0.0
+  set sy 0.0
+  foreach node $nodes {
+    set sx [expr {$sx + [lindex $node 1]}]
+    set sy [expr {$sy + [lindex $node 2]}]
+  }
+  return [off_banks [expr {$sx / [llength $nodes]}] [expr {$sy / [llength $nodes]}]]
+}
+
 # Drive each group from a new buffer at its centre, and give the buffers as the next nodes
 set ::tree_buffers {}
 proc drive_groups {groups prefix level {place {}}} {
@@ -102,13 +113,7 @@ proc drive_groups {groups prefix level {place {}}} {
   set next {}
   set index 0
   foreach group $groups {
-    set sx 0.0
-    set sy 0.0
-    foreach node $group {
-      set sx [expr {$sx + [lindex $node 1]}]
-      set sy [expr {$sy + [lindex $node 2]}]
-    }
-    lassign [off_banks [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]] x y
+    lassign [centre_of $group] x y
     if {[llength $place]} { lassign $place x y }
     set name "${prefix}_l${level}_$index"
     set buffer [odb::dbInst_create $::block $master $name]
@@ -301,13 +306,7 @@ proc build_clock {port_name} {
 # part between bank stacks gets its own sg13g2_slgcp_1 on the same enable, and every such gate
 # moves to the centre of its flops. The east strip's halves count as one part.
 proc move_to_centre {inst nodes} {
-  set sx 0.0
-  set sy 0.0
-  foreach node $nodes {
-    set sx [expr {$sx + [lindex $node 1]}]
-    set sy [expr {$sy + [lindex $node 2]}]
-  }
-  lassign [off_banks [expr {$sx / [llength $nodes]}] [expr {$sy / [llength $nodes]}]] x y
+  lassign [centre_of $nodes] x y
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
 }
