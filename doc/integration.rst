@@ -215,9 +215,31 @@ from the clock's mean arrival at the block's registers and not from the clock pi
 
 The minimum input and output delays are 0 in both modes. Inputs must therefore not
 change before the clock's mean arrival at the block's registers, and the outputs
-hold their value at least until it. In run 06, sign-off placed that mean 3.22 ns
-after the ``clk`` pin at the slow corner and 2.11 ns at the typical corner. Count
-this insertion delay inside the block when you balance your clock tree.
+hold their value at least until it. That mean lies inside the block, after the ``clk``
+pin, and you must count it when you balance your clock tree to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - Release 1.0, base
+     - 2.865 ns
+     - 1.872 ns
+     - 1.317 ns
+     - 15
+   * - Release 1.0, eco
+     - 2.864 ns
+     - 1.872 ns
+     - 1.317 ns
+     - 15
+
+The mean is taken over the 6,791 flip-flops of ``clk`` on the signed-off database,
+extracted as sign-off does, with each corner timed in a session of its own
+(``make check-clock-tree``; ``CORNERS=typ`` for the typical corner).
 
 In functional operation ``rst_n`` and ``tref_rst_n`` reach only the first stage of
 their synchronizers, and their budgets do not constrain an asynchronous reset. In
@@ -269,27 +291,40 @@ regenerates them from the grid.
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Run
+     - Base (110 MHz)
+     - Eco (115 MHz)
    * - Static IR drop of the block, ``VDD``
-     - 0.15% (1.78 mV)
-     - 06
+     - 0.113% (1.35 mV)
+     - 0.118% (1.41 mV)
    * - Static IR drop of the block, ``VSS``
-     - 0.11% (1.33 mV)
-     - 06
+     - 0.143% (1.72 mV)
+     - 0.150% (1.80 mV)
    * - Share left to the chip of the 3% limit per rail
-     - 2.85% on ``VDD``, 2.89% on ``VSS``
-     - 06
-   * - Power at the typical corner, bench workload at 9.090 ns
-     - 83.1 mW (clock tree 26.9 mW, macros 26.5 mW, leakage 0.02 mW)
-     - 06
+     - 2.887% on ``VDD``, 2.857% on ``VSS``
+     - 2.882% on ``VDD``, 2.850% on ``VSS``
+   * - Power at the typical corner, bench workload at the revision's period
+     - 80.1 mW
+     - 83.7 mW
+   * - Clock network (buffers, dummy loads and clock gates)
+     - 24.2 mW
+     - 25.3 mW
+   * - Registers
+     - 19.4 mW
+     - 20.2 mW
+   * - Combinational logic
+     - 10.0 mW
+     - 10.5 mW
+   * - Macros (8 banks)
+     - 26.5 mW
+     - 27.7 mW
 
-The drops of the block and the chip add, and your grid must stay within the share
-left to it from the supply pads to the crossings. Your TopMetal2 straps must be at
-least as dense as assumed, or the block's share no longer holds. Run 06 was fed at
-374 ``VDD`` and 340 ``VSS`` crossings on the smaller outline of that run, whose core
-was 2,560.32 um wide. The wider outline of run 07 has not had a drop analysis in
-sign-off.
+All figures are release 1.0's, from the signed-off databases that run 15 rebuilt (base:
+``build/signoff/foyle_det``; eco: ``build/signoff/foyle_det_eco/final``), and the split
+of the power comes from ``make power-breakdown`` (runs/16). Leakage is 0.02 mW. The drops
+of the block and the chip add, and your grid must stay within the share left to it from
+the supply pads to the crossings. Your TopMetal2 straps must be at least as dense as
+assumed, or the block's share no longer holds. Both revisions were fed at 385 points of
+each net on the outline of runs 07 to 15 (core 2,662.08 um wide).
 
 Test
 ----
@@ -302,7 +337,7 @@ latch is needed, and the tester can run the two clocks independently.
 
    * - Chains
      - Clock
-     - Flip-flops (runs 06 and 07)
+     - Flip-flops (release 1.0, run 15)
      - Ports
    * - 0
      - ``clk``
@@ -373,15 +408,17 @@ The following limits of the hand-off remain whatever that status is.
 
 * IR drop is analysed statically, with ideal supplies at the assumed crossings, and
   the power figure rests on switching activity from a simulation without cell
-  delays, which leaves glitch power out (run 06).
+  delays, which leaves glitch power out (sign-off's ir and power checks).
 * The kit's extraction rules are nominal only. Sign-off derives the slow and fast
-  corners by scaling wire capacitance by 1.12 and 0.88 (run 06).
-* DRC and LVS treat the SRAM macros as black boxes, and the DRC of run 06 did not
-  check density.
+  corners by scaling wire capacitance by 1.12 and 0.88.
+* DRC and LVS treat the SRAM macros as black boxes, and sign-off's DRC does not run the
+  kit's density rules.
 * Equivalence and the RTL check compare the netlist with ``scan_en`` and
-  ``test_mode`` at 0 and leave ``scan_out`` out. Run 06's shift simulation flushed
-  all nine chains without a mismatch. In run 06, 2 of 23,123 compare points of the
-  RTL check rest on 20,000 random cycles, not on a proof.
+  ``test_mode`` at 0 and leave ``scan_out`` out. The project's shift simulation
+  flushed all nine chains of both revisions without a mismatch (run 15). In release
+  1.0's sign-off, 2 of 23,123 compare points of the RTL check (``u_ingress.active_cap[5]``
+  and ``u_ingress.closing_cap[5]``) rest on 64 random runs of 20,000 cycles, not on a
+  proof.
 * The crossing check is structural. The Gray coding and the successor check of the
   time reference rest on the testbench and the unit test of ``det_time_sync``.
 * The ECO rounds 3 to 5 of the 115 MHz revision (``flow/eco/round3.tcl`` to
@@ -394,9 +431,10 @@ The following limits of the hand-off remain whatever that status is.
   round 5 moves and reroutes with none. ``flow/eco.mk`` lets round 4 alone keep its
   markers (``ECO_MARKER_ROUNDS``, warning FLW-955); every other round, the closure round
   included, fails on a marker (FLW-954), and sign-off judges the last round's database.
-* The clock tree keeps seven wires that cross a bank stack, for which no net on the
-  load's side switched within 150 ps, two of them in the trunk (0.43 and 0.33 ns of
-  stage delay at slow in run 11's sign-off). Skew at the registers is 0.827 ns at slow.
+* Release 1.0's clock tree keeps seven wires that cross a bank stack, for which no net on
+  the load's side switched within 150 ps, two of them in the trunk (0.43 and 0.33 ns of
+  stage delay at slow in run 11's sign-off). Skew at the registers is 0.825 ns at slow,
+  and the tree takes 24.2 mW, 30% of the block's power (runs/16).
 * Only scan shift is timed as a test mode. No mode times scan capture, no ATPG
   patterns or fault coverage are delivered, and the SRAM macros cannot be tested
   from the ports.

@@ -16,5 +16,6 @@ run,commit,list_depth,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_
 11c,112c43d,16,closure round 1 on run 11 (base_closed); SIGNOFF PASS,+0.3255 (sign-off slow),0,+0.015 (sign-off),0 after global route,0 router markers; sign-off drc clean,51807,744346,53.1,11_closure.rst,+0.325 (scripts/final_timing.tcl),0.32547
 12,f21ce1f,16,ECO rounds 1 to 5 at 8.695 ns on run 11's closed base; SIGNOFF PASS foyle_det_eco; 46 cells changed,+0.0542 (sign-off slow),0,+0.015 (sign-off),not run (incremental),0 router markers; sign-off drc clean,51807,744346,53.1,12_eco.rst,not run,0.054209
 14,4875ab5,16,"make signoff from a clean checkout (38d3f36, then 4875ab5 for the ECO rules): databases identical to runs 11 and 12; SIGNOFF PASS foyle_det and foyle_det_eco",+0.3255 (sign-off slow; eco +0.0542 at 8.695 ns),0,+0.015 (sign-off),0 after global route,0 router markers; sign-off drc clean (extra rules not run),51807,744346,53.1,14_clean_signoff.rst,+0.325 (scripts/final_timing.tcl),0.32547
+15,2cf3358,16,"make signoff from a clean checkout, one run: db5a98e stopped at its ECO step on a stamp race (base SIGNOFF PASS); 2cf3358 (the fix) passed every step: SIGNOFF PASS foyle_det and foyle_det_eco, figures equal to runs 11 and 12; release 1.0",+0.3255 (sign-off slow; eco +0.0542 at 8.695 ns),0,+0.015 (sign-off),0 after global route,0 router markers; sign-off drc clean (extra rules not run),51807,744346,53.1,15_release_1_0.rst,+0.325 (scripts/final_timing.tcl),0.32547
 16,2cc2628,16,power breakdown of release 1.0's closed base (make power-breakdown on run 15's base sign-off): clock network 24.231 of 80.077 mW,+0.3255 (sign-off slow),0,+0.015 (sign-off),0 after global route,not run,51807,744346,53.1,16_power_breakdown.rst,,0.32547
 17,2cc2628,16,"planned clock tree (CLOCK_TREE=planned) on release 1.0's placement, routed, before closure: power 62.45 mW, clock 7.24 mW, mean 1.529 ns, skew 0.659 ns at slow",+0.158 (sign-off slow),0,-0.051 (sign-off),0 after global route,0 router markers; sign-off drc not run,51807,,,17_clock_tree.rst,+0.158 (scripts/final_timing.tcl),0.15833

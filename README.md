@@ -45,10 +45,12 @@ temporary file (run 15). The kit's extra DRC rules passed on the base's GDS of r
 (`runs/14_drc_extra.txt`); they have not yet run on its 115 MHz GDS (`make drc-extra-eco`).
 
 Sign-off's `eco_cells_changed` of the 115 MHz revision is 44, and the ECO's own count
-(`make eco-count`) is 46. Sign-off compares the final database with the start database
-only, while the own count adds every cell that any round added, resized or moved, so it also
-counts the cells that one round changed and a later round put back. Both are within the
-bound of 2,295.
+(`make eco-count`) is 46. Both compare the final database with the start database and
+agree on 24 resized and 16 moved cells. Of the 6 added cells, sign-off counts the 4
+buffers, while the own count also counts the 2 antenna diodes (sg13g2_antennanp,
+`ANTENNA_161` and `ANTENNA_162`) that the rounds' antenna repair added, since
+`signoff/foyle_det_eco.toml` states that antenna diodes count toward the 3% (run 15). Both
+figures are within the bound of 2,295.
 
 ## Targets and results
 
@@ -161,7 +163,8 @@ base's standard cells, and scan shift). It fails if any of them fails; only the
 sign-off command's SIGNOFF PASS counts as signed off. It does not run in CI. From a
 clean checkout (run 14, `runs/14_clean_signoff.rst`) it took 1 h 33 min to the closed
 base's GDS, 14 minutes more to the base's verdict, and 115 minutes for the five ECO rounds
-and the sign-off runs beside them: 3 h 28 min in all. The flow repeats exactly only at
+and the sign-off runs beside them: 3 h 28 min in all. Run 15, one clean run of release
+1.0's commit beside other work, took 4 h 13 min, 147 minutes of it after the GDS. The flow repeats exactly only at
 the same thread counts, and ECO rounds 3 to 5 name cells of run 11's database, so the
 build pins run 11's and run 12's counts: 8 threads for every stage but global routing
 (`GRT_CORES = 7`), 8 for the closure round, and 7, 8, 7, 7 and 8 for the ECO rounds
