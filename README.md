@@ -146,7 +146,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 the RTL, the unit test of the time-reference synchronizer, the flow through
 legalized placement with the project's floorplan and scan check and
 `signoff run --early`, and the four-state Icarus simulation of the synthesized
-netlist. It took 898 seconds on a clean clone of commit 7b4d3ce, at lowered priority
+netlist. It took 686 seconds on a clean clone of commit 6a6d051, at lowered priority
 beside run 15 (513 seconds on 5f402f0 alone).
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS, the
