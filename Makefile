@@ -23,7 +23,10 @@ PLACE_INPUTS := flow/scan.tcl
 CTS_INPUTS := flow/route.mk flow/config.mk flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/pre_global_route.tcl flow/fastroute.tcl flow/bank_routing.tcl flow/post_global_route.tcl
 DRT_INPUTS := flow/detail_route.mk flow/pre_detail_route.tcl
-SETTINGS := CLK_PERIOD=$(CLK_PERIOD) PLACE_DENSITY=$(PLACE_DENSITY) CLOCK_TREE=$(CLOCK_TREE) DESIGN_FILES=$(DESIGN_FILES)
+# Settings that a stage's result depends on: the clock tree's choice counts from the tree on, so
+# that switching it reuses the placed database
+SETTINGS := CLK_PERIOD=$(CLK_PERIOD) PLACE_DENSITY=$(PLACE_DENSITY) DESIGN_FILES=$(DESIGN_FILES)
+TREE_SETTINGS := $(SETTINGS) CLOCK_TREE=$(CLOCK_TREE)
 
 # Run the flow's stages in order, also under make -j
 ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -39,11 +42,11 @@ ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # temporary file and only a changed hash replaces the stamp.
 define stamp
 	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; { sha256sum $(1); echo "$(SETTINGS)"; } > $$new; \
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(or $(2),$(SETTINGS))"; } > $$new; \
 	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: power-breakdown power-breakdown-fault check-power-targets drc-extra all synth floorplan place cts grt route final gds closure views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image image-final clean FORCE
+.PHONY: power-breakdown power-breakdown-fault check-power-targets power-targets drc-extra all synth floorplan place cts grt route final gds closure views signoff power-sources check-power-sources check-final-floorplan check-route check-scan check-clock-tree check-utilization check-route-fault ci ci-function ci-flow check-floorplan check-floorplan-fault early image image-final clean FORCE
 all: place
 
 $(STAMPS)/synth.hash: FORCE
@@ -53,11 +56,11 @@ $(STAMPS)/floorplan.hash: FORCE
 $(STAMPS)/place.hash: FORCE
 	$(call stamp,$(PLACE_INPUTS))
 $(STAMPS)/cts.hash: FORCE
-	$(call stamp,$(CTS_INPUTS))
+	$(call stamp,$(CTS_INPUTS),$(TREE_SETTINGS))
 $(STAMPS)/route.hash: FORCE
-	$(call stamp,$(ROUTE_INPUTS))
+	$(call stamp,$(ROUTE_INPUTS),$(TREE_SETTINGS))
 $(STAMPS)/drt.hash: FORCE
-	$(call stamp,$(DRT_INPUTS))
+	$(call stamp,$(DRT_INPUTS),$(TREE_SETTINGS))
 
 # SRAM views with output capacitance limits in the library's unit
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -134,8 +137,8 @@ CLOSURE = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/route.mk FLOW_HOME=$(FLOW_HOME) \
   DESIGN_FILES="$(DESIGN_FILES)" NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT)_closed \
   WORK_HOME=$(CURDIR)/$(CLOSED) RESULTS_DIR=$(CURDIR)/$(CLOSED_RESULTS) LOG_DIR=$(CURDIR)/$(CLOSED)/logs \
-  REPORTS_DIR=$(CURDIR)/$(CLOSED)/reports OBJECTS_DIR=$(CURDIR)/$(RUN_DIR)/objects
-$(CLOSED_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/closure/round1.tcl
+  REPORTS_DIR=$(CURDIR)/$(CLOSED)/reports OBJECTS_DIR=$(CURDIR)/$(RUN_DIR)/objects CLOCK_TREE=$(CLOCK_TREE)
+$(CLOSED_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/closure/round1.tcl flow/closure/tree_balance.tcl
 	@mkdir -p $(CLOSED_RESULTS)
 	$(CLOSURE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=closure1 \
 	  ECO_INPUT=$(CURDIR)/$(RESULTS)/6_final.odb ECO_PARASITICS=$(CURDIR)/$(RESULTS)/parasitics \
@@ -204,6 +207,13 @@ REVISION ?= base
 check-power-targets:
 	REVISION=$(REVISION) SIGNOFF_OUT=$(SIGNOFF_OUT) BREAKDOWN=$(CHECKED)/power_breakdown.txt \
 	  CLOCK_TREE=$(CHECKED)/6_final.odb.slow.clock_tree.txt scripts/check_power_targets.py
+# The targets of both revisions after their sign-off runs (make signoff): the base's breakdown and
+# clock-tree check, the 115 MHz revision's clock-tree check at slow, then the bounds
+power-targets:
+	$(MAKE) --no-print-directory power-breakdown
+	$(MAKE) --no-print-directory check-power-targets REVISION=base
+	RESULTS=$(ECO_DIR)/results NUM_CORES=$(NUM_CORES) CORNERS=slow scripts/check_clock_tree.sh
+	$(MAKE) --no-print-directory check-power-targets REVISION=eco SIGNOFF_OUT=$(ECO_SIGNOFF)/final CHECKED=$(ECO_DIR)/results
 
 # Checks of the routed design, run on what the flow left, with a damaged copy for each
 check-route: check-scan check-clock-tree check-utilization

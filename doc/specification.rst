@@ -275,7 +275,7 @@ The tree has these parts:
   than 60 ps moves to the tree net within 400 um whose arrival brings them nearest the mean,
   and the move is kept only if it gains at least 30 ps.
 * Each buffer is the smallest of sg13g2_buf_2, buf_4, buf_8 and buf_16 whose output slew at
-  the slow corner stays under 0.25 ns at a leaf and 0.15 ns above, where few buffers drive
+  the slow corner stays under 0.20 ns at a leaf and 0.15 ns above, where few buffers drive
   long wires and each stage's delay adds to every sink.
 
 The depth follows from the counts. The largest regions hold about 1,000 free flip-flops and
@@ -287,6 +287,19 @@ down, a whole level at a time from its top, which delays it and saves power. A l
 flip-flops miss the mean by more than 60 ps goes one size up when late and one size down when
 early. A delay cell would be too coarse for this (sg13g2_dlygate4sd1_1 adds 0.31 ns at the slow
 corner, two thirds of the skew aim), so none is used.
+
+The placement estimates do not predict the routed order of the regions (run 17: the west
+strip 0.22 ns ahead of the east strip's south half once routed, gated branches up to 0.37 ns
+behind the mean), so the tree is balanced once more on the routed extraction, as the first
+step of the base's closure round (``flow/closure/tree_balance.tcl``). Only sizes change
+(sg13g2_buf_1 to buf_16), so each net keeps its routed wire and the extraction still times
+the change; the round then legalizes the resized buffers and routes their nets again on
+Metal4 and Metal5. First every leaf whose flip-flops see more than 0.20 ns of slew at the slow
+corner (about 0.12 ns at typical, under sign-off's 150 ps) takes the smallest larger size that
+meets it. Then every buffer, from the top down and twice, takes the size that brings the mean
+arrival of its flip-flops nearest the target, the middle of the arrivals between the first
+and the 99th percentile, if that mean misses it by more than 30 ps (20 ps at a leaf) and no
+clock pin's slew goes over its bound.
 
 The power follows from the capacitance that switches and from the cells' internal energy. At
 1.2 V and 110 MHz, 1 pF switched every cycle costs 0.158 mW. The 6,791 flip-flop clock pins of

@@ -363,7 +363,7 @@ global_connect
 
 # Size each buffer by its load
 # Leaves first, since each level's load holds the inputs of the level below. A buffer takes the
-# smallest size whose output slew at the slow corner stays under 0.25 ns at a leaf and 0.15 ns
+# smallest size whose output slew at the slow corner stays under 0.20 ns at a leaf and 0.15 ns
 # above, where few buffers drive long wires and each stage's delay adds to every sink.
 set ::sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 proc output_slew {inst} {
@@ -379,7 +379,7 @@ foreach level $levels {
     if {$inst_level != $level} continue
     foreach size $::sizes {
       replace_cell [get_cells [$inst getName]] $size
-      if {[output_slew $inst] <= ($inst_level == 1 ? 0.25 : 0.15)} break
+      if {[output_slew $inst] <= ($inst_level == 1 ? 0.20 : 0.15)} break
     }
     incr changed
   }

@@ -23,7 +23,7 @@ eco_orfs = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_FILES="$(DESIGN_FILES)" NUM_CORES=$(2) FLOW_VARIANT=$(ECO_VARIANT) \
   WORK_HOME=$(CURDIR)/$(1) RESULTS_DIR=$(CURDIR)/$(1)/results LOG_DIR=$(CURDIR)/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/objects \
-  CLK_PERIOD=$(ECO_PERIOD)
+  CLK_PERIOD=$(ECO_PERIOD) CLOCK_TREE=$(CLOCK_TREE)
 
 # SRAM views for the rounds, as the base flow patches them
 ECO_SRAM_LIBS := $(patsubst $(RUN_DIR)/%,$(ECO_DIR)/%,$(SRAM_LIBS))

@@ -119,7 +119,12 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 source [file join [file dirname [info script]] bank_routing.tcl]
-set_routing_layers -signal Metal2-Metal5
+# The planned tree's clock nets keep to Metal4 and Metal5, as global routing gave them
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "planned"} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+} else {
+  set_routing_layers -signal Metal2-Metal5
+}
 global_route -start_incremental
 
 # Rip up every net whose pins changed or moved

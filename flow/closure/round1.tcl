@@ -1,5 +1,10 @@
 # Closure round 1 of the base revision
 
+# Balance the planned tree on the extraction first, so that the repairs see its final skew
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "planned"} {
+  source [file join [file dirname [info script]] tree_balance.tcl]
+}
+
 # Repair slew and capacitance on the extracted nets
 # Nets that cross a stack of banks detour around it, since the banks block Metal1 to Metal4
 # and Metal5 runs east to west, so placement's estimate of them is short.
