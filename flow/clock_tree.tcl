@@ -314,6 +314,7 @@ proc clone_gates {port_name} {
   set net [[$::block findBTerm $port_name] getNet]
   lassign [net_sinks $net] flops gates
   set cloned 0
+  set moved_alone 0
   foreach gate_pin $gates {
     set gate [$gate_pin getInst]
     set out [[$gate findITerm GCLK] getNet]
@@ -323,7 +324,17 @@ proc clone_gates {port_name} {
       set node [pin_node $pin]
       dict lappend parts [regsub {_(north|south)$} [region_of [lindex $node 1] [lindex $node 2]] {}] $node
     }
-    if {[dict size $parts] < 2} continue
+    if {[dict size $parts] < 2} {
+      # A gate of one part moves to the centre of its flops as well: placement leaves some
+      # gates by their enable logic, up to 400 um from their flops (the energy product gates,
+      # the report's and three cancellation gates), and their subtrees' long wires made the
+      # latest branches of the routed tree
+      if {[dict size $parts] == 1} {
+        move_to_centre $gate [lindex [dict values $parts] 0]
+        incr moved_alone
+      }
+      continue
+    }
     # The largest part keeps the gate
     set largest ""
     dict for {region nodes} $parts {
@@ -352,7 +363,7 @@ proc clone_gates {port_name} {
       puts [format "Gate %s: %d flops of %s on clone %s" [$gate getName] [llength $nodes] $region $name]
     }
   }
-  puts "Clock gates cloned by region: $cloned"
+  puts "Clock gates cloned by region: $cloned; gates of one region moved to their flops: $moved_alone"
 }
 
 foreach clock_port {clk tref_clk} {

@@ -155,17 +155,82 @@ global_route -end_incremental
 # Closure round 1 of run 11 left 192 new nets of its buffers without a guide, and so without a
 # wire, after the incremental pass and after a second one. Each gets guides on Metal1 to Metal3
 # over the routing cells that its pins span, as global routing gives a net within a few cells.
+# The first closure round of the planned tree also left a net whose guides did not connect its
+# pins (DRT-0218, "Guide is not connected to design"); such a net gets the same guides beside
+# its own.
+proc pin_points {net} {
+  set points {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {!$found} { lassign [[$pin getInst] getLocation] x y }
+    lappend points [list $x $y]
+  }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    lappend points [list [$box xMin] [$box yMin]]
+  }
+  return $points
+}
+proc root_of {parents_name i} {
+  upvar $parents_name parent
+  while {$parent($i) != $i} { set i $parent($i) }
+  return $i
+}
+# A net's guides must form one piece that reaches every pin: two guides join where their boxes
+# touch on the same or adjacent layers, and a pin joins any guide over it
+proc guides_miss_a_pin {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getRoutingLevel]]
+  }
+  set count [llength $boxes]
+  for {set i 0} {$i < $count} {incr i} { set parent($i) $i }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] ax0 ay0 ax1 ay1 al
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] bx0 by0 bx1 by1 bl
+      if {abs($al - $bl) <= 1 && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+        set parent([root_of parent $i]) [root_of parent $j]
+      }
+    }
+  }
+  # A pin's centre may lie up to a row's height outside the routing cell that global routing
+  # gave it, since its shape reaches into that cell
+  set reach [expr {round(4.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set pieces {}
+  foreach point [pin_points $net] {
+    lassign $point x y
+    set piece ""
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $boxes $i] x0 y0 x1 y1
+      if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+        set piece [root_of parent $i]
+        break
+      }
+    }
+    if {$piece eq ""} { return 1 }
+    dict set pieces $piece 1
+  }
+  return [expr {[dict size $pieces] > 1}]
+}
 proc unguided_nets {block} {
   set nets {}
+  set partial 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]]} {
+      if {![guides_miss_a_pin $net]} continue
+      incr partial
+    }
     lappend nets $net
   }
+  puts "Nets whose guides do not join all their pins after the incremental pass: $partial"
   return $nets
 }
 set unguided [unguided_nets $block]
-puts "Nets without guides after the incremental pass: [llength $unguided]"
+puts "Nets without guides, or with guides that do not join their pins, after the incremental pass: [llength $unguided]"
 set grid_x [[$block getGCellGrid] getGridX]
 set grid_y [[$block getGCellGrid] getGridY]
 proc cell_edges {grid low high} {
@@ -181,16 +246,10 @@ set widest 0
 foreach net $unguided {
   set xs {}
   set ys {}
-  foreach pin [$net getITerms] {
-    lassign [$pin getAvgXY] found x y
-    if {!$found} { lassign [[$pin getInst] getLocation] x y }
+  foreach point [pin_points $net] {
+    lassign $point x y
     lappend xs $x
     lappend ys $y
-  }
-  foreach port [$net getBTerms] {
-    set box [$port getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
   }
   lassign [cell_edges $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
   lassign [cell_edges $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1

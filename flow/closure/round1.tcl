@@ -3,6 +3,14 @@
 # Balance the planned tree on the extraction first, so that the repairs see its final skew
 if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "planned"} {
   source [file join [file dirname [info script]] tree_balance.tcl]
+  # Resizing leaves the estimator's state inconsistent for the repairs (EST-0104), so the nets
+  # are annotated again as flow/eco.tcl did: each kept its routed wire and its extraction
+  estimate_parasitics -placement
+  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/$file
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
 }
 
 # Repair slew and capacitance on the extracted nets
