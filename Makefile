@@ -7,7 +7,7 @@ GRT_CORES ?= 7
 FLOW_HOME ?= /opt/orfs/flow
 # Clock tree: stock (the tree builder's, as in release 1.0) or planned (flow/clock_tree.tcl, the
 # tree of release 1.1, which is not yet closed or signed off)
-CLOCK_TREE ?= stock
+CLOCK_TREE ?= planned
 VARIANT ?= base
 RUN_DIR := build/foyle_det/$(VARIANT)
 RESULTS := $(RUN_DIR)/results

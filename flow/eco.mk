@@ -3,16 +3,16 @@
 ECO_VARIANT ?= eco
 ECO_START ?= $(VARIANT)_closed
 ECO_PERIOD := 8.695
-ECO_ROUNDS := 1 2 3 4 5
+ECO_ROUNDS := 1 2
 ECO_DIR := build/foyle_det/$(ECO_VARIANT)
 ECO_SIGNOFF ?= build/signoff/foyle_det_$(subst /,_,$(ECO_VARIANT))
 START_RESULTS := build/foyle_det/$(ECO_START)/results
 LAST_ROUND := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
-# Threads of each round as run 12 ran them (the rounds repeat exactly only at the same counts)
-ECO_ROUND_CORES := 7 8 7 7 8
-# Round 4's detailed route left 80 markers on the first net of its buffer; round 5 moves that
-# buffer and reroutes the net with none. Every other round fails on a marker (flow/eco.tcl).
-ECO_MARKER_ROUNDS := 4
+# Threads of each round (the rounds repeat exactly only at the same counts)
+ECO_ROUND_CORES := 8 8
+# Rounds whose detailed route may leave markers for a later round to reroute (none: every round
+# fails on a marker, flow/eco.tcl)
+ECO_MARKER_ROUNDS :=
 # A round's own sign-off run times it and writes the next round's parasitics; the last round is
 # signed off whole by eco-signoff. ECO_SIGNOFF_ONLY= (empty) runs every round's sign-off whole.
 ECO_SIGNOFF_ONLY ?= timing

@@ -156,8 +156,9 @@ global_route -end_incremental
 # wire, after the incremental pass and after a second one. Each gets guides on Metal1 to Metal3
 # over the routing cells that its pins span, as global routing gives a net within a few cells.
 # The first closure round of the planned tree also left a net whose guides did not connect its
-# pins (DRT-0218, "Guide is not connected to design"); such a net gets the same guides beside
-# its own.
+# pins (DRT-0218, "Guide is not connected to design"). Such a net keeps its guides, and each
+# piece that they leave apart is joined to the rest by a small box on the same layers; a box over
+# all the pins of a long clock net (1,750 um) made the detailed router fail.
 proc pin_points {net} {
   set points {}
   foreach pin [$net getITerms] {
@@ -176,43 +177,40 @@ proc root_of {parents_name i} {
   while {$parent($i) != $i} { set i $parent($i) }
   return $i
 }
-# A net's guides must form one piece that reaches every pin: two guides join where their boxes
-# touch on the same or adjacent layers, and a pin joins any guide over it
-proc guides_miss_a_pin {net} {
-  set boxes {}
+# Split a net's guides and pins into the pieces that they form: two guides join where their
+# boxes touch on the same or adjacent layers, and a pin joins every guide over it. A pin's centre
+# may lie up to a row's height outside the routing cell that global routing gave it, since its
+# shape reaches into that cell. Gives a list of pieces, each a list of boxes {x0 y0 x1 y1}.
+proc guide_pieces {net} {
+  set reach [expr {round(4.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set items {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getRoutingLevel]]
+    lappend items [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getRoutingLevel]]
   }
-  set count [llength $boxes]
+  set guides [llength $items]
+  foreach point [pin_points $net] {
+    lassign $point x y
+    lappend items [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}] pin]
+  }
+  set count [llength $items]
   for {set i 0} {$i < $count} {incr i} { set parent($i) $i }
   for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $boxes $i] ax0 ay0 ax1 ay1 al
+    lassign [lindex $items $i] ax0 ay0 ax1 ay1 al
     for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-      lassign [lindex $boxes $j] bx0 by0 bx1 by1 bl
-      if {abs($al - $bl) <= 1 && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+      lassign [lindex $items $j] bx0 by0 bx1 by1 bl
+      if {$al eq "pin" && $bl eq "pin"} continue
+      if {$al ne "pin" && $bl ne "pin" && abs($al - $bl) > 1} continue
+      if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
         set parent([root_of parent $i]) [root_of parent $j]
       }
     }
   }
-  # A pin's centre may lie up to a row's height outside the routing cell that global routing
-  # gave it, since its shape reaches into that cell
-  set reach [expr {round(4.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set pieces {}
-  foreach point [pin_points $net] {
-    lassign $point x y
-    set piece ""
-    for {set i 0} {$i < $count} {incr i} {
-      lassign [lindex $boxes $i] x0 y0 x1 y1
-      if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
-        set piece [root_of parent $i]
-        break
-      }
-    }
-    if {$piece eq ""} { return 1 }
-    dict set pieces $piece 1
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend pieces [root_of parent $i] [lrange [lindex $items $i] 0 3]
   }
-  return [expr {[dict size $pieces] > 1}]
+  return [dict values $pieces]
 }
 proc unguided_nets {block} {
   set nets {}
@@ -221,7 +219,7 @@ proc unguided_nets {block} {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[llength [$net getGuides]]} {
-      if {![guides_miss_a_pin $net]} continue
+      if {[llength [guide_pieces $net]] == 1} continue
       incr partial
     }
     lappend nets $net
@@ -242,26 +240,61 @@ proc cell_edges {grid low high} {
   }
   return [list $from $to]
 }
-set widest 0
-foreach net $unguided {
-  set xs {}
-  set ys {}
-  foreach point [pin_points $net] {
-    lassign $point x y
-    lappend xs $x
-    lappend ys $y
-  }
-  lassign [cell_edges $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
-  lassign [cell_edges $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
-  set widest [expr {max($widest, ($x1 - $x0) + ($y1 - $y0))}]
+# Guide a box of routing cells around the given points on Metal1 to Metal3
+proc add_guides {net xs ys} {
+  lassign [cell_edges $::grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
+  lassign [cell_edges $::grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
   set rect [odb::Rect]
   $rect init $x0 $y0 $x1 $y1
   foreach name {Metal1 Metal2 Metal3} {
     set layer [[ord::get_db_tech] findLayer $name]
     odb::dbGuide_create $net $layer $layer $rect 0
   }
+  return [expr {($x1 - $x0) + ($y1 - $y0)}]
 }
-puts [format "Guides added for %d nets, spanning at most %.1f um (x plus y)" [llength $unguided] [expr {double($widest) / [$block getDbUnitsPerMicron]}]]
+# A net without guides gets one box over all its pins. A net whose guides fall into pieces keeps
+# them, and each piece is joined to the first by a box over the nearest two boxes between them.
+set widest 0
+set widest_net ""
+foreach net $unguided {
+  set span 0
+  if {![llength [$net getGuides]]} {
+    set xs {}
+    set ys {}
+    foreach point [pin_points $net] {
+      lassign $point x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [add_guides $net $xs $ys]
+  } else {
+    set pieces [guide_pieces $net]
+    set main [lindex $pieces 0]
+    foreach piece [lrange $pieces 1 end] {
+      set best ""
+      foreach a $main {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $piece {
+          lassign $b bx0 by0 bx1 by1
+          set gap [expr {max(0, $bx0 - $ax1, $ax0 - $bx1) + max(0, $by0 - $ay1, $ay0 - $by1)}]
+          if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap [expr {($ax0 + $ax1) / 2}] [expr {($ay0 + $ay1) / 2}] \
+              [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}]]
+          }
+        }
+      }
+      lassign $best gap ax ay bx by
+      set span [expr {max($span, [add_guides $net [list $ax $bx] [list $ay $by]])}]
+      set main [concat $main $piece]
+    }
+  }
+  if {$span > $widest} {
+    set widest $span
+    set widest_net [$net getName]
+  }
+}
+puts [format "Guides added for %d nets, spanning at most %.1f um (x plus y, net %s)" [llength $unguided] \
+  [expr {double($widest) / [$block getDbUnitsPerMicron]}] $widest_net]
 
 # Route, then repair antennas with up to three more passes
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \

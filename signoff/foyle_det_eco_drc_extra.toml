@@ -6,7 +6,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-variant = "eco/round5"
+variant = "eco/round2"
 start = "base_closed"
 
 [files]
