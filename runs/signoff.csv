@@ -2,19 +2,19 @@ name,figure,value
 foyle_det,bench_cancel_cycles,18
 foyle_det,bench_cycles_per_symbol,1024
 foyle_det,bench_report_latency_cycles,2048
-foyle_det,cell_area_um2,1.15119e+06
+foyle_det,cell_area_um2,1.01861e+06
 foyle_det,core_area_um2,4.42757e+06
 foyle_det,die_area_um2,4.46374e+06
 foyle_det,excepted_endpoints,96
 foyle_det,exceptions,8
-foyle_det,hold_slack_ns,0.015424
+foyle_det,hold_slack_ns,0.037957
 foyle_det,max_delays_ns,49.09
 foyle_det,period_ns,9.09
-foyle_det,power_mw,80.0773
-foyle_det,setup_slack_ns,0.325471
+foyle_det,power_mw,63.0661
+foyle_det,setup_slack_ns,0.381432
 foyle_det,synth_cells,108250
-foyle_det,timed_endpoints,28858
-foyle_det,wire_length_um,4.35984e+06
+foyle_det,timed_endpoints,28946
+foyle_det,wire_length_um,4.10814e+06
 foyle_det_eco,bench_cancel_cycles,18
 foyle_det_eco,bench_cycles_per_symbol,1024
 foyle_det_eco,bench_report_latency_cycles,2048
