@@ -5,8 +5,8 @@ NUM_CORES ?= 8
 # the same counts, and the ECO rounds of flow/eco/ name cells of that database
 GRT_CORES ?= 7
 FLOW_HOME ?= /opt/orfs/flow
-# Clock tree: stock (the tree builder's, as in release 1.0) or planned (flow/clock_tree.tcl, the
-# tree of release 1.1, which is not yet closed or signed off)
+# Clock tree: planned (flow/clock_tree.tcl, release 1.1's tree, balanced again on the routed
+# extraction by the closure round) or stock (the tree builder's, as in release 1.0)
 CLOCK_TREE ?= planned
 VARIANT ?= base
 RUN_DIR := build/foyle_det/$(VARIANT)
@@ -183,6 +183,7 @@ signoff: $(CLOSED_RESULTS)/6_final.gds
 	wait; tail -3 $(RUN_DIR)/checks/signoff.log; \
 	[ "$$(cat $(RUN_DIR)/checks/signoff.rc)" = 0 ] || failed="$$failed signoff"; \
 	tail -3 $(RUN_DIR)/checks/eco.log; [ "$$(cat $(RUN_DIR)/checks/eco.rc)" = 0 ] || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory power-targets || failed="$$failed power-targets"; \
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the GDS"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -236,6 +236,20 @@ pin, and you must count it when you balance your clock tree to the block.
      - 1.872 ns
      - 1.317 ns
      - 15
+   * - Release 1.1 (not released), base
+     - 1.580 ns
+     - 1.060 ns
+     - 0.753 ns
+     - 18
+   * - Release 1.1 (not released), eco
+     - not built
+     - not built
+     - not built
+     -
+
+Release 1.1's planned clock tree puts the mean arrival 1.29 ns earlier at slow, 0.81 ns at
+typical and 0.56 ns at fast than release 1.0's, so the chip's clock balance to the block must
+be redone for it. Its skew at slow is 0.270 ns against release 1.0's 0.827 ns.
 
 The mean is taken over the 6,791 flip-flops of ``clk`` on the signed-off database,
 extracted as sign-off does, with each corner timed in a session of its own
@@ -318,7 +332,13 @@ regenerates them from the grid.
      - 26.5 mW
      - 27.7 mW
 
-All figures are release 1.0's, from the signed-off databases that run 15 rebuilt (base:
+Release 1.1's base (run 18, signed off but not released) reads 63.1 mW: clock network
+7.8 mW, registers 19.2 mW, combinational logic 9.6 mW and macros 26.5 mW, and a static drop of
+0.275% on ``VDD`` and 0.273% on ``VSS`` (3.3 mV, 2.725% and 2.727% left to the chip), with the
+worst drop at the end of the clock trunk in the channel (x = 1,147 to 1,184 um, y = 836 um),
+where the five region tops of the clock tree stand together. Its 115 MHz revision is not built.
+
+The table's figures are release 1.0's, from the signed-off databases that run 15 rebuilt (base:
 ``build/signoff/foyle_det``; eco: ``build/signoff/foyle_det_eco/final``), and the split
 of the power comes from ``make power-breakdown`` (runs/16). Leakage is 0.02 mW. The drops
 of the block and the chip add, and your grid must stay within the share left to it from
@@ -421,16 +441,13 @@ The following limits of the hand-off remain whatever that status is.
   proof.
 * The crossing check is structural. The Gray coding and the successor check of the
   time reference rest on the testbench and the unit test of ``det_time_sync``.
-* The ECO rounds 3 to 5 of the 115 MHz revision (``flow/eco/round3.tcl`` to
-  ``round5.tcl``) name cells and nets of run 11's routed database. The flow repeats
-  exactly only at the same thread counts, so the Makefile pins run 11's counts
-  (``GRT_CORES = 7`` for global routing, 8 for every other stage) and ``flow/eco.mk``
-  pins run 12's rounds (``ECO_ROUND_CORES = 7 8 7 7 8``). A rebuild at other counts may
-  not hold those names; the rounds then stop with an error rather than edit other cells.
-* Round 4's detailed route leaves 80 markers on the first net of its buffer, which
-  round 5 moves and reroutes with none. ``flow/eco.mk`` lets round 4 alone keep its
-  markers (``ECO_MARKER_ROUNDS``, warning FLW-955); every other round, the closure round
-  included, fails on a marker (FLW-954), and sign-off judges the last round's database.
+* Release 1.0's ECO rounds 3 to 5 of the 115 MHz revision (in its commit, 2cf3358) name
+  cells and nets of run 11's routed database. The flow repeats exactly only at the same
+  thread counts, so release 1.0's Makefile pins run 11's counts (``GRT_CORES = 7`` for
+  global routing, 8 for every other stage) and its ``flow/eco.mk`` pins run 12's rounds
+  (``ECO_ROUND_CORES = 7 8 7 7 8``). A rebuild at other counts may not hold those names; the
+  rounds then stop with an error rather than edit other cells. Release 1.1's rounds find
+  their cells from the failing paths instead, and its round 4 exception for markers is gone.
 * Release 1.0's clock tree keeps seven wires that cross a bank stack, for which no net on
   the load's side switched within 150 ps, two of them in the trunk (0.43 and 0.33 ns of
   stage delay at slow in run 11's sign-off). Skew at the registers is 0.825 ns at slow,

@@ -265,8 +265,8 @@ The tree has these parts:
   fanout equally, with room kept at each level for the clock gates that enter there. Each
   buffer sits at the centre of its group, moved off any bank.
 * Each clock gate whose flip-flops lie on both sides of a bank stack is cloned, one
-  sg13g2_slgcp_1 on the same enable for each part, and every such gate moves to the centre of
-  its flip-flops. The ingress thresholds, for example, clock 116 flip-flops from x = 100 to
+  sg13g2_slgcp_1 on the same enable for each part, and every gate, cloned or not, moves to the
+  centre of its flip-flops (placement had left 24 gates 125 to 400 um from theirs, run 18). The ingress thresholds, for example, clock 116 flip-flops from x = 100 to
   2,620 um, and one gate there cannot drive a subtree that arrives with the rest.
 * Each gate gets its own subtree, built the same way, with its top buffer next to the gate.
   The gate first enters its region's subtree at the level where its flip-flops see as many

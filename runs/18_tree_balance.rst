@@ -83,3 +83,153 @@ among 69,805 guided nets, and it finds the net whose guides over one pin were re
 
 The fix: every clock gate moves to the centre of its flops at the tree step (commit
 db8ed7c), as the specification's plan says, the cloned ones as before and the 24 others too.
+
+The base on the planned tree, closed
+------------------------------------
+
+With the gates at their flops, the tree step (placement estimate, slow) read region means of
+1.664 to 1.839 ns before and 1.767 to 1.839 ns after balancing; global routing ended with no
+overflow and the clock-tree check read 2.078 ns mean and 0.684 ns skew on its estimate, which
+reads clock wires long (run 17). Routed and extracted, before the closure round: setup
++0.169 ns, hold -0.049 ns (``scripts/final_timing.tcl``).
+
+The closure round (``make closure``, flow of commit 2b13d15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, slow corner
+     - Min ns
+     - Mean ns
+     - Max ns
+     - Skew ns
+     - Worst register clock slew
+   * - Routed, before the round
+     - 1.262
+     - 1.569
+     - 1.861
+     - 0.600
+     - 0.247 ns
+   * - Leaves over 0.20 ns resized (21)
+     - 1.262
+     - 1.569
+     - 1.861
+     - 0.600
+     - 0.199 ns
+   * - Pass 1 toward 1.561 ns (618 resized)
+     - 1.405
+     - 1.567
+     - 1.677
+     - 0.271
+     - 0.200 ns
+   * - Pass 2 (107 resized)
+     - 1.405
+     - 1.563
+     - 1.667
+     - 0.262
+     - 0.200 ns
+
+686 tree buffers changed size (tree cells after it: 87 buf_1, 551 buf_2, 240 buf_4, 284 buf_8,
+186 buf_16, 110 gates). On the extraction the flow then read setup +0.312 ns and hold
+-0.020 ns; the repairs inserted 12 buffers against slew, fanout and capacitance, resized 3
+cells for setup and inserted 23 hold buffers (+0.391 / +0.050 ns on the estimate). 722 cells
+changed in all and 935 nets were routed again: 51 new nets had no guide and 166 had guides
+that did not join all their pins, and each got guides of its own (a box over its pins, or
+boxes joining its pieces, at most 914 um). The detailed route ended with no marker, and the
+closed database read setup +0.381 ns and hold +0.034 ns.
+
+Sign-off and the project's checks on the closed base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 15)
+     - Planned tree (run 18)
+   * - Sign-off
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed (``runs/18_base_signoff.txt``)
+   * - Setup at slow, hold (sign-off)
+     - +0.3255, +0.0154 ns
+     - +0.3814, +0.0380 ns
+   * - ``power_mw``, workload at 9.090 ns
+     - 80.08 mW
+     - 63.07 mW
+   * - Clock network, registers, logic, macros (``make power-breakdown``)
+     - 24.23, 19.37, 10.00, 26.47 mW
+     - 7.81, 19.17, 9.62, 26.47 mW
+   * - Clock cells
+     - 2,611 (2,147 buf_16)
+     - 1,467: 87 buf_1, 557 buf_2, 240 buf_4, 285 buf_8, 188 buf_16, 110 gates
+   * - Stages from the pin to a register
+     - 13 to 18
+     - 6 (6,640 registers) or 7 (151)
+   * - Clock wire and pin capacitance
+     - 59.5 and 60.6 pF
+     - 39.2 and 29.3 pF
+   * - Mean insertion of ``clk``, slow / typical / fast (own check)
+     - 2.865 / 1.872 / 1.317 ns
+     - 1.580 / 1.060 / 0.753 ns
+   * - Skew of ``clk`` at slow / typical / fast (own check)
+     - 0.827 / - / - ns
+     - 0.270 / 0.241 / 0.219 ns
+   * - Sign-off's ``clock_latency_ns``, ``clock_skew_ns``
+     -
+     - 1.505, 0.257 ns
+   * - Standard cells (ECO count's basis), cell area, wire
+     - 76,526; 1,151,190 um2; 4.36 m
+     - 71,940; 1,018,606 um2; 4.11 m
+   * - Utilization of the routed base
+     - 53.1%
+     - 50.1% (within the floorplan check's 45 to 56%)
+   * - Scan shift, four-state run, floorplan, power sources, utilization
+     - pass
+     - pass
+
+``make check-power-targets`` on the closed base prints each of release 1.1's targets met: the
+clock network 7.810 mW (at most 12), ``power_mw`` 63.066 mW (at most 68), mean insertion
+1.580 ns (at most 2.0) and skew 0.270 ns (at most 0.45). The power breakdown and the
+clock-tree check's lines are in ``runs/18_power_breakdown.txt`` and ``runs/18_clock_tree.txt``;
+the pictures ``runs/18_closed_clock_tree.png`` (the tree by region) and
+``runs/18_closed_clocks.png`` (the final report's clock view) are of the closed base. The
+fall in cell area (132,600 um2, most of it the buf_16 of release 1.0's tree) leaves the base
+at 50.1% against the 53% planned on the unchanged outline.
+
+.. image:: 18_closed_clock_tree.png
+
+The 115 MHz revision on the new base: not closed
+------------------------------------------------
+
+Sign-off's timing of the closed base at 8.695 ns (``make eco-round1``'s start run) read setup
+-0.0136 ns at slow on one endpoint, hold +0.038 ns. The ECO bound is recomputed from the new
+base: 71,940 standard cells, so 2,158 (``signoff/foyle_det_eco.toml`` and ``make
+eco-count``).
+
+* Round 1 (the generic repair of release 1.0, unchanged) resized 2 cells and inserted 2
+  buffers, and its sign-off (``--only timing``) read the same -0.0136 ns on
+  ``u_map.u_bank0.u_macro/A_DOUT[33]`` to ``u_map.bank_capture[33]``: the bank is clocked at
+  1.604 ns, the capture flip-flop below the map column's middle bank pair at 1.402 ns, and the
+  last net, driven by a sg13g2_buf_16 above the pair at (1,629, 1,043) um, runs round the
+  stack through the east strip to the flip-flop at (1,627, 609) um with 468 fF (0.458 ns of
+  wire, 0.87 ns of slew at the pin). It is the net that release 1.0's rounds 3 to 5 mended.
+* Round 2, first version: the failing path's net found from sign-off's endpoint, one
+  sg13g2_buf_16 beside the stack at the driver's height (1,997.8, 1,043.3) and no Metal5
+  capacity over the banks. Routed with no marker; sign-off read -0.0737 ns, since the second
+  part still carried 375 fF down the strip and back west.
+* Round 2, second version (committed): two buffers, at the driver's and at the load's
+  height, so that the wire runs in three parts of about 400 um. The round's edits and
+  incremental global route finished, but the detailed router did not: the first run grew to
+  43 GB while reading the guides and was ended by the kernel's out-of-memory killer, and the
+  second stalled at the same point for 15 minutes at 2.6 GB and was stopped. The cause was not
+  found; the guides that the round added covered three new nets of at most 461 um.
+
+The 115 MHz revision of release 1.1 therefore has no routed round 2, no sign-off and no
+extra DRC run, and release 1.1 is not released.
+
+Not done
+--------
+
+* The 115 MHz revision on the planned tree (above).
+* The kit's extra DRC rules on the base's GDS of release 1.1 (about four hours; not started,
+  since it could not end within this session).
+* A clean ``make signoff`` of the commit that holds both revisions, and the release runs.

@@ -11,8 +11,11 @@
 # This round finds such nets from the failing paths themselves, not by instance name: every
 # endpoint with negative setup slack on the previous round's extraction whose data pin's net has
 # one load across a bank stack from its driver gets a sg13g2_buf_16 beside the stack's nearer
-# side at the driver's height, so that the first half runs along the driver's band and the
-# second down the strip.
+# side, halfway between the driver's and the load's height, so that each part of the detour
+# carries about half the wire. Run 18 tried two other places first: one buffer at the driver's
+# height left 375 fF on the second part and the endpoint at -0.0737 ns, and two buffers, at the
+# driver's and at the load's height, left the detailed router unable to finish (43 GB, then a
+# stall while reading the guides).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set banks {}
@@ -58,12 +61,15 @@ foreach path $paths {
   } else {
     set x [expr {[$box xMin] - $margin}]
   }
+  # One buffer beside the stack halfway between the driver's and the load's height, so that
+  # the two parts of the detour carry about equal wire
   set name "eco2_detour_$inserted"
+  set y [expr {($dy + $ly) / 2}]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($dy) / $dbu}]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name $name -net_name ${name}_net
   puts [format "    %s at (%.1f, %.1f) on %s, from %s to %s" $name [expr {double($x) / $dbu}] \
-    [expr {double($dy) / $dbu}] [$net getName] [[$driver getInst] getName] [[$load getInst] getName]]
+    [expr {double($y) / $dbu}] [$net getName] [[$driver getInst] getName] [[$load getInst] getName]]
   incr inserted
 }
 puts "Buffers beside a bank stack: $inserted"

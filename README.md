@@ -24,9 +24,15 @@ that database (`runs/12_eco.rst`): 46 standard cells added, resized or moved ove
 views` rebuilds them. `signoff/pending` lists every open item.
 
 Release 1.1, a clock tree redesigned for power on both revisions, is in progress and not
-released (runs 16 and 17). Its chip-level clock balance will differ: the planned tree puts
-the mean clock arrival about 1.3 ns earlier at slow than release 1.0's, so the chip's clock
-balance to the block must be redone for it.
+released. Its base is closed and signed off on the planned clock tree (run 18,
+`runs/18_tree_balance.rst`): SIGNOFF PASS foyle_det with 29 checks passed, setup +0.381 ns at
+slow, hold +0.038 ns, 63.1 mW against release 1.0's 80.1 mW, the clock network 7.8 mW against
+24.2 mW, and skew 0.270 ns at slow against 0.827 ns. Its 115 MHz revision is not closed: the
+second ECO round's detailed route did not finish (run 18). The main branch builds release
+1.1, so `make signoff` there signs off the base and then stops in the 115 MHz revision's
+round 2; release 1.0 is rebuilt from its own commit (below). Release 1.1's tree puts the mean
+clock arrival 1.29 ns earlier at slow than release 1.0's, so the chip's clock balance to the
+block must be redone for it.
 
 ## Releases
 
@@ -42,7 +48,8 @@ run 12, and every step of `make signoff` passed in that one run. The release run
 before it only in how a stage's input hash is written: a clean `make signoff` of db5a98e
 stopped at its ECO step because the makes that run side by side removed each other's
 temporary file (run 15). The kit's extra DRC rules passed on the base's GDS of release 1.0
-(`runs/14_drc_extra.txt`); they have not yet run on its 115 MHz GDS (`make drc-extra-eco`).
+(`runs/14_drc_extra.txt`) and on its 115 MHz GDS, round 5 of run 15's clean build (862
+rules, no marker, `runs/19_drc_extra_eco_1_0.txt`).
 
 Sign-off's `eco_cells_changed` of the 115 MHz revision is 44, and the ECO's own count
 (`make eco-count`) is 46. Both compare the final database with the start database and
@@ -72,33 +79,37 @@ figures are within the bound of 2,295.
 | Power | reported | 80.1 mW (sign-off, typical) | run 14, 38d3f36 (= run 11 closed) |
 | Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | sign-off: clocks pass; own check: skew 0.827 ns slow, port registers within 0.305 ns of the mean, banks within 0.060 ns of their capture flops | run 14, 38d3f36 (= run 11 closed) |
 | Scan | every chain shifts | 9 chains flushed, no mismatch; every scan output buffered | run 14, 38d3f36 (= run 11 closed) |
-| Clock network power (release 1.1) | at most 12 mW on the workload at 9.090 ns | release 1.0: 24.2 mW (2,611 clock cells, 2,147 of them buf_16); planned tree, routed before closure: 7.2 mW | run 16; run 17, 2cc2628 |
-| Total power (release 1.1) | at most 68.0 mW base, 71.1 mW eco | release 1.0: 80.1 mW base, 83.7 mW eco; planned tree, routed before closure: 62.5 mW base | run 15; run 17 |
-| Mean insertion of `clk` (release 1.1) | at most 2.0 ns at slow | release 1.0: 2.865 ns; planned tree, routed before closure: 1.529 ns | run 15; run 17 |
-| Skew of `clk` (release 1.1) | at most 0.45 ns at slow | release 1.0: 0.827 ns; planned tree, routed before closure: 0.659 ns (missed) | run 15; run 17 |
+| Clock network power (release 1.1) | at most 12 mW on the workload at 9.090 ns | release 1.1 base: 7.81 mW (1,467 clock cells: 87 buf_1, 557 buf_2, 240 buf_4, 285 buf_8, 188 buf_16, 110 gates); release 1.0: 24.2 mW (2,611 clock cells, 2,147 of them buf_16) | run 18, 2b13d15; run 16 |
+| Total power (release 1.1) | at most 68.0 mW base, 71.1 mW eco | release 1.1 base: 63.07 mW (sign-off); eco: not built; release 1.0: 80.1 mW base, 83.7 mW eco | run 18, 2b13d15; run 15 |
+| Mean insertion of `clk` (release 1.1) | at most 2.0 ns at slow | release 1.1 base: 1.580 ns (typical 1.060, fast 0.753); release 1.0: 2.865 ns | run 18, 2b13d15; run 15 |
+| Skew of `clk` (release 1.1) | at most 0.45 ns at slow | release 1.1 base: 0.270 ns (sign-off's clock_skew_ns 0.257); release 1.0: 0.827 ns | run 18, 2b13d15; run 15 |
+| Core clock, base (release 1.1) | 110 MHz, 0.35 ns margin aim, at least release 1.0's +0.325 ns | sign-off: setup +0.381 ns at slow, hold +0.038 ns; SIGNOFF PASS, 29 passed | run 18, 2b13d15 |
+| Core clock, eco (release 1.1) | 115 MHz after ECO, at most 3% of cells (2,158 of 71,940) | not closed: round 1 left -0.0136 ns; round 2's detailed route did not finish | run 18, 0de1d98 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (default draw); seed 2: 28 of 30; seed 3: 30 of 30 | 4b42936 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4b42936 |
 
 ## Open items and known weaknesses
 
-- Release 1.1 is not built: the planned clock tree (`CLOCK_TREE=planned`) has been routed
-  once (run 17): 62.5 mW in all and 7.2 mW in the clock network, 1.53 ns of mean insertion,
-  but 0.66 ns of skew against 0.45, 65 clock pins over 150 ps of slew at typical, and hold
-  misses at bank inputs before closure. It still needs that skew and slew, closure at 110 MHz,
-  new ECO rounds for 115 MHz that find their cells by path instead of by name, both
-  sign-offs, the extra DRC rules on both GDS, and its power on the workload. `make
-  check-power-targets` prints release 1.1's targets beside their bounds; on release 1.0
-  all four miss.
-- The kit's extra DRC rules have not run on release 1.0's 115 MHz GDS (`make drc-extra-eco`,
-  about 3.5 hours).
+- Release 1.1 is not released. Its base is signed off on the planned tree (run 18) and meets
+  all four of the job's power and tree targets (`make check-power-targets`), but its
+  115 MHz revision is not closed: round 1 left one endpoint at -0.0136 ns (a bank read wire
+  round the map column's middle bank pair), round 2 with one buffer beside the stack left it
+  at -0.0737 ns, and round 2 with two buffers (committed) did not finish its detailed route
+  (43 GB and killed, then stalled; cause not found). Not run on release 1.1 either: the kit's
+  extra DRC rules on both GDS, a clean `make signoff`, the release runs. Main's `make
+  signoff` therefore fails at the ECO step.
+- Release 1.1's base sits at 50.1% utilization against the 53% planned: the new tree and the
+  repairs take 132,600 um2 less cell area on the unchanged outline (the project's check
+  allows 45 to 56%).
+- Release 1.1's worst static drop (0.275%, 3.3 mV) lies at the end of the clock trunk, where
+  the five region tops stand together; release 1.0's was 0.143%.
 - Size: 51,807 logic cells at LIST_DEPTH 16 against about 32,000 planned (`signoff/pending`,
   `cell_count`); LIST_DEPTH 16 is the setting nearest the plan.
-- The base's setup margin is 0.325 ns against the aim of 0.35 ns (25 ps short); the
-  115 MHz revision passes with 46 of its 2,295 allowed cell changes.
-- ECO rounds 3 to 5 name cells of run 11's database: the build pins the thread counts at
-  which the flow repeats it (`doc/integration.rst`).
-- Seven clock-tree wires still cross a bank stack, two of them in the trunk; skew at the
-  registers is 0.827 ns at slow.
+- Release 1.0: the base's setup margin is 0.325 ns against the aim of 0.35 ns (25 ps
+  short); the 115 MHz revision passes with 46 of its 2,295 allowed cell changes; its ECO
+  rounds 3 to 5 name cells of run 11's database, and its build pins the thread counts at
+  which the flow repeats it (`doc/integration.rst`); seven clock-tree wires cross a bank
+  stack, and skew at the registers is 0.827 ns at slow.
 - Four mutants of the default draw survive, with their reasons in `doc/verification.rst`;
   the CAP clamp branch of `det_cancel` cannot be reached; sign-off's rtl check rests 2 of
   23,123 compare points on random cycles, not on a proof.
@@ -164,12 +175,11 @@ sign-off command's SIGNOFF PASS counts as signed off. It does not run in CI. Fro
 clean checkout (run 14, `runs/14_clean_signoff.rst`) it took 1 h 33 min to the closed
 base's GDS, 14 minutes more to the base's verdict, and 115 minutes for the five ECO rounds
 and the sign-off runs beside them: 3 h 28 min in all. Run 15, one clean run of release
-1.0's commit beside other work, took 4 h 13 min, 147 minutes of it after the GDS. The flow repeats exactly only at
-the same thread counts, and ECO rounds 3 to 5 name cells of run 11's database, so the
-build pins run 11's and run 12's counts: 8 threads for every stage but global routing
-(`GRT_CORES = 7`), 8 for the closure round, and 7, 8, 7, 7 and 8 for the ECO rounds
-(`ECO_ROUND_CORES` in `flow/eco.mk`). At those counts run 14's databases were byte for
-byte run 11's and run 12's. Each ECO round's own sign-off run times it only
+1.0's commit beside other work, took 4 h 13 min, 147 minutes of it after the GDS (both
+release 1.0). The flow repeats exactly only at the same thread counts, so the build pins
+them: 8 threads for every stage but global routing (`GRT_CORES = 7`), 8 for the closure
+round and for each ECO round (`ECO_ROUND_CORES` in `flow/eco.mk`); release 1.1's rounds
+find their cells from the failing paths, not by name. Each ECO round's own sign-off run times it only
 (`ECO_SIGNOFF_ONLY = timing`; empty runs it whole); the last round is signed off whole by
 `make eco-signoff`.
 
@@ -182,11 +192,14 @@ single-threaded rule group (`runs/14_drc_extra.txt`; an earlier run was stopped
 unfinished after two hours, `runs/11_drc_extra.txt`). The ECO revision was not run with
 the extra rules.
 
-`CLOCK_TREE=planned` builds the clock tree of release 1.1 (`flow/clock_tree.tcl`, the
-specification's Clock tree section) in place of the stock tree builder's, and routes clock
-nets on Metal4 and Metal5. It is not yet closed, and the ECO rounds of `flow/eco/` name cells
-of the stock tree's database, so `make signoff` passes only with the default
-`CLOCK_TREE=stock`. `make power-breakdown` splits sign-off's power of a revision into the
+The build's clock tree is release 1.1's (`CLOCK_TREE=planned`, the default):
+`flow/clock_tree.tcl` builds it from the specification's Clock tree section in place of the
+stock tree builder's, clock nets are routed on Metal4 and Metal5, and the closure round first
+balances the tree again on the routed extraction (`flow/closure/tree_balance.tcl`).
+`CLOCK_TREE=stock` builds the stock tree builder's tree, as release 1.0 did, but the ECO
+rounds of `flow/eco/` are release 1.1's; release 1.0 is rebuilt from its own commit.
+`make signoff` also runs `make power-targets`: the power breakdown of the base and the
+job's power and tree targets of both revisions. `make power-breakdown` splits sign-off's power of a revision into the
 clock network, registers, logic and macros and lists the clock network's cells, levels
 and loads (`CHECKED=` the results folder, `SIGNOFF_OUT=` the sign-off run), and `make
 check-power-targets` prints release 1.1's targets against it (`REVISION=eco` for the
