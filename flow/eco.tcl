@@ -288,9 +288,6 @@ foreach net $unguided {
       set main [concat $main $piece]
     }
   }
-  puts [format "  guides for %s: %d pins, %d guides, %.1f um" [$net getName] \
-    [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] [llength [$net getGuides]] \
-    [expr {double($span) / [$block getDbUnitsPerMicron]}]]
   if {$span > $widest} {
     set widest $span
     set widest_net [$net getName]
