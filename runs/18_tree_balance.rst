@@ -197,8 +197,8 @@ at 50.1% against the 53% planned on the unchanged outline.
 
 .. image:: 18_closed_clock_tree.png
 
-The 115 MHz revision on the new base: not closed
-------------------------------------------------
+The 115 MHz revision on the new base
+-----------------------------------
 
 Sign-off's timing of the closed base at 8.695 ns (``make eco-round1``'s start run) read setup
 -0.0136 ns at slow on one endpoint, hold +0.038 ns. The ECO bound is recomputed from the new
@@ -216,20 +216,37 @@ eco-count``).
   sg13g2_buf_16 beside the stack at the driver's height (1,997.8, 1,043.3) and no Metal5
   capacity over the banks. Routed with no marker; sign-off read -0.0737 ns, since the second
   part still carried 375 fF down the strip and back west.
-* Round 2, second version (committed): two buffers, at the driver's and at the load's
-  height, so that the wire runs in three parts of about 400 um. The round's edits and
-  incremental global route finished, but the detailed router did not: the first run grew to
-  43 GB while reading the guides and was ended by the kernel's out-of-memory killer, and the
-  second stalled at the same point for 15 minutes at 2.6 GB and was stopped. The cause was not
-  found; the guides that the round added covered three new nets of at most 461 um.
+* Round 2, second version: two buffers, at the driver's and at the load's height, so that
+  the wire runs in three parts of about 400 um. The round's edits and incremental global
+  route finished, but the detailed router did not: the first run grew to 43 GB while reading
+  the guides and was ended by the kernel's out-of-memory killer, and the second stalled at the
+  same point for 15 minutes at 2.6 GB and was stopped. The cause was not found; the guides
+  that the round added covered three new nets of at most 461 um.
+* Round 2, third version (committed): one sg13g2_buf_16 beside the stack halfway between the
+  driver's and the load's height, at (1,997.8, 825.9) um, so that each part of the detour
+  carries about half the wire. Its detailed route ended with no marker, and its sign-off
+  (``--only timing``) read setup +0.0656 ns at slow and hold +0.038 ns at 8.695 ns.
 
-The 115 MHz revision of release 1.1 therefore has no routed round 2, no sign-off and no
-extra DRC run, and release 1.1 is not released.
+The revision's whole sign-off (``make eco-signoff SIGNOFF_FLAGS=--record``) gave SIGNOFF PASS
+foyle_det_eco with 30 checks passed (frozen logic, ports, pins, outline and clock tree
+included): setup +0.0656 ns at slow, hold +0.038 ns, 65.92 mW, sign-off's clock power
+8.16 mW, ``eco_cells_changed`` 6 (3 added, 2 resized, 1 moved), and the project's count the
+same 6 against its bound of 2,158, with scan shift through all nine chains
+(``runs/18_eco_signoff.txt``). The clock-tree check on it reads 1.580 / 1.060 / 0.753 ns of
+mean insertion at slow, typical and fast, and 0.268 ns of skew at slow, and ``make
+check-power-targets REVISION=eco`` prints its three targets met (65.918 mW against 71.1,
+1.580 ns against 2.0, 0.268 ns against 0.45). The two antenna diodes that separated
+sign-off's count from the project's in release 1.0 do not occur here.
+
+While the third version was started, make redid the base's closure, because a logging line
+had been added to ``flow/eco.tcl`` after the closure and round 1 had run. The closure was
+stopped before it wrote a database (it had overwritten the closure's log, so the closure's
+lines above come from the first run's console output), ``flow/eco.tcl`` was put back to the content that those
+runs used (commit 06a3164), and the finished stages' files were touched in their order.
 
 Not done
 --------
 
-* The 115 MHz revision on the planned tree (above).
 * The kit's extra DRC rules on the base's GDS of release 1.1 (about four hours; not started,
   since it could not end within this session).
 * A clean ``make signoff`` of the commit that holds both revisions, and the release runs.

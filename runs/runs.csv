@@ -19,5 +19,5 @@ run,commit,list_depth,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_
 15,2cf3358,16,"make signoff from a clean checkout, one run: db5a98e stopped at its ECO step on a stamp race (base SIGNOFF PASS); 2cf3358 (the fix) passed every step: SIGNOFF PASS foyle_det and foyle_det_eco, figures equal to runs 11 and 12; release 1.0",+0.3255 (sign-off slow; eco +0.0542 at 8.695 ns),0,+0.015 (sign-off),0 after global route,0 router markers; sign-off drc clean (extra rules not run),51807,744346,53.1,15_release_1_0.rst,+0.325 (scripts/final_timing.tcl),0.32547
 16,2cc2628,16,power breakdown of release 1.0's closed base (make power-breakdown on run 15's base sign-off): clock network 24.231 of 80.077 mW,+0.3255 (sign-off slow),0,+0.015 (sign-off),0 after global route,not run,51807,744346,53.1,16_power_breakdown.rst,,0.32547
 17,2cc2628,16,"planned clock tree (CLOCK_TREE=planned) on release 1.0's placement, routed, before closure: power 62.45 mW, clock 7.24 mW, mean 1.529 ns, skew 0.659 ns at slow",+0.158 (sign-off slow),0,-0.051 (sign-off),0 after global route,0 router markers; sign-off drc not run,51807,,,17_clock_tree.rst,+0.158 (scripts/final_timing.tcl),0.15833
-18,2b13d15,16,"planned clock tree balanced on the routed extraction and closed (make closure): SIGNOFF PASS foyle_det, 29 passed, 63.07 mW, clock network 7.81 mW, skew 0.270 ns and mean 1.580 ns at slow; 115 MHz revision not closed (round 2's detailed route did not finish)",+0.3814 (sign-off slow; eco start -0.0136 at 8.695 ns),0,+0.038 (sign-off),0 after global route,0 router markers; sign-off drc clean (extra rules not run),51807,744346,50.1,18_tree_balance.rst,+0.381 (scripts/final_timing.tcl),0.381432
+18,2b13d15,16,"planned clock tree balanced on the routed extraction and closed (make closure): SIGNOFF PASS foyle_det, 29 passed, 63.07 mW, clock network 7.81 mW, skew 0.270 ns and mean 1.580 ns at slow; 115 MHz revision by two ECO rounds found by path: SIGNOFF PASS foyle_det_eco, 30 passed, 65.92 mW, 6 cells changed",+0.3814 (sign-off slow; eco +0.0656 at 8.695 ns),0,+0.038 (sign-off),0 after global route,0 router markers; sign-off drc clean (extra rules not run),51807,744346,50.1,18_tree_balance.rst,+0.381 (scripts/final_timing.tcl),0.381432
 19,2cf3358,16,"the kit's extra DRC rules on release 1.0's 115 MHz GDS (round 5 of run 15's clean build): 862 rules, no marker, 4 h 07 min",,,,,0 (extra rules),51807,,,19_drc_extra_eco_1_0.txt,,

@@ -18,17 +18,17 @@ foyle_det,wire_length_um,4.10814e+06
 foyle_det_eco,bench_cancel_cycles,18
 foyle_det_eco,bench_cycles_per_symbol,1024
 foyle_det_eco,bench_report_latency_cycles,2048
-foyle_det_eco,cell_area_um2,1.15135e+06
+foyle_det_eco,cell_area_um2,1.01869e+06
 foyle_det_eco,core_area_um2,4.42757e+06
 foyle_det_eco,die_area_um2,4.46374e+06
-foyle_det_eco,eco_cells_changed,44
+foyle_det_eco,eco_cells_changed,6
 foyle_det_eco,excepted_endpoints,96
 foyle_det_eco,exceptions,8
-foyle_det_eco,hold_slack_ns,0.015424
+foyle_det_eco,hold_slack_ns,0.037957
 foyle_det_eco,max_delays_ns,48.695
 foyle_det_eco,period_ns,8.695
-foyle_det_eco,power_mw,83.6966
-foyle_det_eco,setup_slack_ns,0.054209
+foyle_det_eco,power_mw,65.9184
+foyle_det_eco,setup_slack_ns,0.065608
 foyle_det_eco,synth_cells,108250
-foyle_det_eco,timed_endpoints,28858
-foyle_det_eco,wire_length_um,4.35911e+06
+foyle_det_eco,timed_endpoints,28946
+foyle_det_eco,wire_length_um,4.10787e+06

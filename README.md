@@ -23,16 +23,18 @@ that database (`runs/12_eco.rst`): 46 standard cells added, resized or moved ove
 (`runs/12_eco_signoff.txt`). The views, databases and GDS are built, not committed: `make
 views` rebuilds them. `signoff/pending` lists every open item.
 
-Release 1.1, a clock tree redesigned for power on both revisions, is in progress and not
-released. Its base is closed and signed off on the planned clock tree (run 18,
-`runs/18_tree_balance.rst`): SIGNOFF PASS foyle_det with 29 checks passed, setup +0.381 ns at
-slow, hold +0.038 ns, 63.1 mW against release 1.0's 80.1 mW, the clock network 7.8 mW against
-24.2 mW, and skew 0.270 ns at slow against 0.827 ns. Its 115 MHz revision is not closed: the
-second ECO round's detailed route did not finish (run 18). The main branch builds release
-1.1, so `make signoff` there signs off the base and then stops in the 115 MHz revision's
-round 2; release 1.0 is rebuilt from its own commit (below). Release 1.1's tree puts the mean
-clock arrival 1.29 ns earlier at slow than release 1.0's, so the chip's clock balance to the
-block must be redone for it.
+Release 1.1, a clock tree redesigned for power on both revisions, is built and signed off
+stage by stage but not yet released (run 18, `runs/18_tree_balance.rst`). Its base on the
+planned clock tree gave SIGNOFF PASS foyle_det with 29 checks passed: setup +0.381 ns at slow,
+hold +0.038 ns, 63.1 mW against release 1.0's 80.1 mW, the clock network 7.8 mW against
+24.2 mW, and skew 0.270 ns at slow against 0.827 ns (`runs/18_base_signoff.txt`). Its 115 MHz
+revision, two ECO rounds that find their cells from the failing paths, gave SIGNOFF PASS
+foyle_det_eco with 30 checks passed: setup +0.066 ns at slow, 65.9 mW, 6 cells changed
+against a bound of 2,158 (`runs/18_eco_signoff.txt`). Before release it still needs one clean
+`make signoff` of its commit, the kit's extra DRC rules on both GDS and the release runs;
+release 1.0 stays the current release until then and is rebuilt from its own commit (below).
+Release 1.1's tree puts the mean clock arrival 1.29 ns earlier at slow than release 1.0's, so
+the chip's clock balance to the block must be redone for it.
 
 ## Releases
 
@@ -80,24 +82,23 @@ figures are within the bound of 2,295.
 | Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | sign-off: clocks pass; own check: skew 0.827 ns slow, port registers within 0.305 ns of the mean, banks within 0.060 ns of their capture flops | run 14, 38d3f36 (= run 11 closed) |
 | Scan | every chain shifts | 9 chains flushed, no mismatch; every scan output buffered | run 14, 38d3f36 (= run 11 closed) |
 | Clock network power (release 1.1) | at most 12 mW on the workload at 9.090 ns | release 1.1 base: 7.81 mW (1,467 clock cells: 87 buf_1, 557 buf_2, 240 buf_4, 285 buf_8, 188 buf_16, 110 gates); release 1.0: 24.2 mW (2,611 clock cells, 2,147 of them buf_16) | run 18, 2b13d15; run 16 |
-| Total power (release 1.1) | at most 68.0 mW base, 71.1 mW eco | release 1.1 base: 63.07 mW (sign-off); eco: not built; release 1.0: 80.1 mW base, 83.7 mW eco | run 18, 2b13d15; run 15 |
-| Mean insertion of `clk` (release 1.1) | at most 2.0 ns at slow | release 1.1 base: 1.580 ns (typical 1.060, fast 0.753); release 1.0: 2.865 ns | run 18, 2b13d15; run 15 |
-| Skew of `clk` (release 1.1) | at most 0.45 ns at slow | release 1.1 base: 0.270 ns (sign-off's clock_skew_ns 0.257); release 1.0: 0.827 ns | run 18, 2b13d15; run 15 |
+| Total power (release 1.1) | at most 68.0 mW base, 71.1 mW eco | release 1.1: 63.07 mW base, 65.92 mW eco (sign-off); release 1.0: 80.1 mW base, 83.7 mW eco | run 18, 2b13d15 and 06a3164; run 15 |
+| Mean insertion of `clk` (release 1.1) | at most 2.0 ns at slow | release 1.1: 1.580 ns on both revisions (typical 1.060, fast 0.753); release 1.0: 2.865 ns | run 18, 2b13d15; run 15 |
+| Skew of `clk` (release 1.1) | at most 0.45 ns at slow | release 1.1: 0.270 ns base, 0.268 ns eco (sign-off's clock_skew_ns 0.257 and 0.255); release 1.0: 0.827 ns | run 18, 2b13d15; run 15 |
 | Core clock, base (release 1.1) | 110 MHz, 0.35 ns margin aim, at least release 1.0's +0.325 ns | sign-off: setup +0.381 ns at slow, hold +0.038 ns; SIGNOFF PASS, 29 passed | run 18, 2b13d15 |
-| Core clock, eco (release 1.1) | 115 MHz after ECO, at most 3% of cells (2,158 of 71,940) | not closed: round 1 left -0.0136 ns; round 2's detailed route did not finish | run 18, 0de1d98 |
+| Core clock, eco (release 1.1) | 115 MHz after ECO, at most 3% of cells (2,158 of 71,940) | sign-off of round 2: setup +0.066 ns at slow, hold +0.038 ns, SIGNOFF PASS, 30 passed; 6 cells changed (0.01%; sign-off's eco_cells_changed 6) | run 18, 06a3164 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (default draw); seed 2: 28 of 30; seed 3: 30 of 30 | 4b42936 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4b42936 |
 
 ## Open items and known weaknesses
 
-- Release 1.1 is not released. Its base is signed off on the planned tree (run 18) and meets
-  all four of the job's power and tree targets (`make check-power-targets`), but its
-  115 MHz revision is not closed: round 1 left one endpoint at -0.0136 ns (a bank read wire
-  round the map column's middle bank pair), round 2 with one buffer beside the stack left it
-  at -0.0737 ns, and round 2 with two buffers (committed) did not finish its detailed route
-  (43 GB and killed, then stalled; cause not found). Not run on release 1.1 either: the kit's
-  extra DRC rules on both GDS, a clean `make signoff`, the release runs. Main's `make
-  signoff` therefore fails at the ECO step.
+- Release 1.1 is not released: both revisions are signed off (run 18) and meet the job's
+  power and tree targets (`make check-power-targets`), but they were built stage by stage,
+  with runs stopped and restarted, not by one clean `make signoff`; the kit's extra DRC rules
+  have not run on either GDS, and the release runs are not made. The 115 MHz revision's
+  setup margin is 0.066 ns, on the same bank read wire round the map column's middle bank
+  pair that release 1.0's rounds mended; a round with two buffers on it made the detailed
+  router fail (run 18, cause not found).
 - Release 1.1's base sits at 50.1% utilization against the 53% planned: the new tree and the
   repairs take 132,600 um2 less cell area on the unchanged outline (the project's check
   allows 45 to 56%).
