@@ -6,8 +6,11 @@ the 0.45 ns aim, because the tree step balances on placement estimates that do n
 routed order of the regions. Run 18 adds a balancing step on the routed extraction
 (``flow/closure/tree_balance.tcl``, the first step of the closure round when
 ``CLOCK_TREE=planned``), finds and fixes the cause of the latest branches, and closes the
-base on the planned tree. Flow of commits 5354c25 and db8ed7c; the stages ran at the
-build's thread counts (8, global routing 7) and the trials at 2 to 4 threads.
+base and its 115 MHz revision on the planned tree. The placed database is release 1.0's
+(run 15's clean build of 2cf3358), whose inputs up to placement are unchanged; from the tree
+step on, the stages ran in this checkout with the flow of commits db8ed7c (tree, global and
+detailed routing) and 2b13d15 (closure), at the build's thread counts (8, global routing 7),
+and the trials at 2 to 4 threads.
 
 The balancing step, tried on run 17's routed database
 -----------------------------------------------------

@@ -104,6 +104,9 @@ figures are within the bound of 2,295.
   allows 45 to 56%).
 - Release 1.1's worst static drop (0.275%, 3.3 mV) lies at the end of the clock trunk, where
   the five region tops stand together; release 1.0's was 0.143%.
+- `flow/closure/tree_balance.tcl`, `flow/clock_tree.tcl` and `flow/post_cts.tcl` each walk
+  a clock net down to its registers with loops of the same shape; they run in separate
+  sessions and share no file.
 - Size: 51,807 logic cells at LIST_DEPTH 16 against about 32,000 planned (`signoff/pending`,
   `cell_count`); LIST_DEPTH 16 is the setting nearest the plan.
 - Release 1.0: the base's setup margin is 0.325 ns against the aim of 0.35 ns (25 ps
