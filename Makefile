@@ -1,8 +1,8 @@
 # Foyle-DET build
 
 NUM_CORES ?= 8
-# Global routing of run 11 used 7 threads and every other stage 8: the flow repeats exactly only at
-# the same counts, and the ECO rounds of flow/eco/ name cells of that database
+# Global routing uses 7 threads and every other stage 8, as in runs 11 and 18: the flow repeats
+# exactly only at the same counts
 GRT_CORES ?= 7
 FLOW_HOME ?= /opt/orfs/flow
 # Clock tree: planned (flow/clock_tree.tcl, release 1.1's tree, balanced again on the routed
