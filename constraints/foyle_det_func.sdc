@@ -23,9 +23,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks tref_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Gray count into the clk domain
+# Gray count and running flag into the clk domain
 # The count changes one bit per tref_clk edge and each bit has its own two-flop synchronizer,
-# so the path needs only a bound of one clk period on its skew and no hold check.
+# so the path needs only a bound of one clk period on its skew and no hold check. The running
+# flag (bit 24 of the same synchronizer) changes with the count only on entering and leaving
+# reset, where the clk domain restarts the timestamp on any mix of old and new bits.
 set gray_capture [get_pins u_time_sync.u_sync.stage1*/D]
 set_max_delay -ignore_clock_latency -from [get_clocks tref_clk] -to $gray_capture $clk_period
 # Hold is meaningless between asynchronous clocks, see the bound above.

@@ -18,7 +18,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks tref_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# Gray count into the clk domain
+# Gray count and running flag into the clk domain
 # The clocks stay asynchronous in shift, so the crossing keeps its bound of one clk period
 # and no hold check, as in functional mode.
 set gray_capture [get_pins u_time_sync.u_sync.stage1*/D]

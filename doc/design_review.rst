@@ -29,8 +29,12 @@ the test or run that covers it.
        2.67 ms ahead, without a flag.
      - high
      - The core accepts only the previous sample or its Gray successor, and
-       otherwise marks the timestamp invalid until eight increments are accepted.
-     - Unit test ``tests/unit/det_time_sync_tb.sv``, run ``tref_reset``
+       otherwise marks the timestamp invalid until eight increments are accepted. A
+       running flag crosses beside the count, 0 during a time-reference reset, so that
+       a reset that clears the count to the accepted value or its successor (at the
+       wrap) is seen too.
+     - Unit tests ``tests/unit/det_time_sync_tb.sv`` and
+       ``tests/unit/det_timebase_sync_tb.sv``, run ``tref_reset``
    * - R3
      - The report's 64 bits are all taken by delay, bin, energy, window and
        timestamp, so a report cannot carry a timestamp flag.

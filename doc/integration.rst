@@ -268,8 +268,8 @@ Time reference
 --------------
 
 The time reference counts ``tref_clk`` rising edges in a 24-bit counter that
-crosses into the ``clk`` domain in Gray code. Each bit passes a separate two-flop
-synchronizer, and the path is bounded by a maximum delay of one ``clk`` period
+crosses into the ``clk`` domain in Gray code, beside a flag that is 0 while the time
+reference is in reset. Each bit passes a separate two-flop synchronizer, and the path is bounded by a maximum delay of one ``clk`` period
 without a hold check. The crossing lies wholly inside the block. No path runs
 between the two clocks from port to port, and your constraints need no exception
 for it.
@@ -442,7 +442,8 @@ The following limits of the hand-off remain whatever that status is.
   and ``u_ingress.closing_cap[5]``) rest on 64 random runs of 20,000 cycles, not on a
   proof.
 * The crossing check is structural. The Gray coding and the successor check of the
-  time reference rest on the testbench and the unit test of ``det_time_sync``.
+  time reference rest on the testbench and the unit tests of ``det_time_sync`` and of
+``det_timebase`` with it.
 * Release 1.0's ECO rounds 3 to 5 of the 115 MHz revision (in its commit, 2cf3358) name
   cells and nets of run 11's routed database. The flow repeats exactly only at the same
   thread counts, so release 1.0's Makefile pins run 11's counts (``GRT_CORES = 7`` for

@@ -311,8 +311,9 @@ of ``tref_rst_n`` and T0, then N - 4 <= TIMESTAMP <= N (modulo 2^24), provided
 the time reference has been valid for the whole of that time.
 
 The clk domain takes a new sample of the count only when two successive samples
-agree and the value is the accepted one or its Gray successor. Any other sample,
-and a core reset, make the timestamp invalid. It becomes valid again after eight
+agree and the value is the accepted one or its Gray successor. Any other sample, a
+time-reference reset, whatever count it lands on, and a core reset make the timestamp
+invalid. It becomes valid again after eight
 successive increments have been accepted. TS_INVALID is the state at T0, with
 these bounds:
 

@@ -231,7 +231,12 @@ two-flop synchronizers, bounded in time by one clk period. ``det_time_sync``
 accepts a sample only if it equals the last one or is its Gray successor. A
 time-reference reset lands all bits at once, and they can resolve in different
 cycles, so a stray value can appear for a cycle; the check turns it into an
-invalid timestamp instead of a wrong one.
+invalid timestamp instead of a wrong one. A reset can also clear the count to the
+accepted value or to its successor, at the wrap, which the check alone would take
+as valid. ``det_timebase`` therefore sends a running flag beside the count, 0 while
+its domain is in reset and 1 from the first count after it, through the same
+synchronizer; while the clk domain sees it at 0, every sample restarts the valid
+run.
 
 Each reset is synchronized to its own clock at both edges and used as a
 synchronous reset, so that a core reset in mid-traffic cannot change part of an

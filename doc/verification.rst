@@ -69,6 +69,13 @@ Other checks
    * - ``tests/unit/run_time_sync.sh``
      - ``det_time_sync`` with the bits of a reset count landing one per cycle in
        four orders. It fails on a copy without the successor check.
+   * - ``tests/unit/run_timebase_sync.sh``
+     - ``det_timebase`` and ``det_time_sync`` together at the rated clocks, the count
+       brought near 2^24 and ``tref_rst_n`` asserted in each of the eight periods
+       before the wrap, the nine from it, and once away from it; every clk cycle is
+       checked against the interface's bounds for TS_INVALID and TIMESTAMP. It fails
+       on a copy whose ``det_time_sync`` ignores the running flag: TS_INVALID stays 0
+       through resets asserted at the counts 0xFFFFFD and 0xFFFFFE.
    * - ``tests/fourstate/run.sh``
      - Four-state Icarus run of a netlist from unknown state: out_valid, out_status
        and scan_out[7:0] must be known from the third edge that samples rst_n low,

@@ -3,6 +3,7 @@ module det_time_sync (
   input  logic        clk,
   input  logic        rst,
   input  logic [23:0] count_gray,
+  input  logic        running,
   output logic [23:0] timestamp,
   output logic        timestamp_invalid
 );
@@ -10,6 +11,7 @@ module det_time_sync (
   localparam int RUN_BITS = $clog2(det_pkg::TIME_VALID_RUN);
 
   logic [23:0]         sample;
+  logic                sample_running;
   logic [23:0]         previous;
   logic [23:0]         sample_binary;
   logic [23:0]         successor;
@@ -22,10 +24,10 @@ module det_time_sync (
   logic                resync;
   logic [RUN_BITS-1:0] run;
 
-  det_sync #(.WIDTH(det_pkg::TIME_BITS)) u_sync (
+  det_sync #(.WIDTH(det_pkg::TIME_BITS + 1)) u_sync (
     .clk      (clk),
-    .async_in (count_gray),
-    .sync_out (sample)
+    .async_in ({running, count_gray}),
+    .sync_out ({sample_running, sample})
   );
 
   always_ff @(posedge clk) begin
@@ -42,7 +44,9 @@ module det_time_sync (
     end
     same = locked & (sample == current_gray);
     step = locked & (sample == successor_gray);
-    resync = ~same & ~step;
+    // A time-reference reset can clear the count to the accepted value or its successor
+    // (at the wrap), so it is seen by the running flag, not by the count.
+    resync = (~same & ~step) | ~sample_running;
   end
 
   // Take a step only from a sample seen in two successive cycles. A time-reference reset

@@ -3,7 +3,8 @@ module det_timebase (
   input  logic        tref_clk,
   input  logic        tref_rst_n,
   input  logic        test_mode,
-  output logic [23:0] count_gray
+  output logic [23:0] count_gray,
+  output logic        running
 );
 
   logic        tref_rst;
@@ -20,14 +21,17 @@ module det_timebase (
   assign next = count + 1'b1;
 
   // Count edges and register the Gray code of the new count, so that one output bit
-  // changes per edge
+  // changes per edge. running is 0 while the domain is in reset and turns 1 with the first
+  // count after it, so that the clk domain sees every reset, whatever count it lands on.
   always_ff @(posedge tref_clk) begin
     if (tref_rst) begin
       count <= '0;
       count_gray <= '0;
+      running <= 1'b0;
     end else begin
       count <= next;
       count_gray <= next ^ (next >> 1);
+      running <= 1'b1;
     end
   end
 

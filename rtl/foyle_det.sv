@@ -46,6 +46,7 @@ module foyle_det #(
   logic        win_config_error;
 
   logic [23:0] count_gray;
+  logic        tref_running;
   logic [23:0] timestamp;
   logic        timestamp_invalid;
   logic [79:0] lane_symbols;
@@ -60,13 +61,15 @@ module foyle_det #(
     .tref_clk   (tref_clk),
     .tref_rst_n (tref_rst_n),
     .test_mode  (test_mode),
-    .count_gray (count_gray)
+    .count_gray (count_gray),
+    .running    (tref_running)
   );
 
   det_time_sync u_time_sync (
     .clk               (clk),
     .rst               (rst),
     .count_gray        (count_gray),
+    .running           (tref_running),
     .timestamp         (timestamp),
     .timestamp_invalid (timestamp_invalid)
   );

@@ -16,6 +16,7 @@ module det_time_sync_tb;
     .clk               (clk),
     .rst               (rst),
     .count_gray        (count_gray),
+    .running           (1'b1),
     .timestamp         (timestamp),
     .timestamp_invalid (timestamp_invalid)
   );
