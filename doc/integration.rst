@@ -141,10 +141,11 @@ Clocks and resets
      - 40 ns
      - sg13g2_buf_8
 
-The two clocks are asynchronous and need no phase or frequency relation. The SDC
-gives both a 50% duty cycle, and all registers of the block sample on the rising
-edge. ``clk`` must run whenever ``rst_n`` is asserted, and ``tref_clk`` whenever
-``tref_rst_n`` is asserted.
+The two clocks are asynchronous and need no phase relation. ``tref_clk`` must stay
+below a quarter of the ``clk`` frequency. The SDC gives both a 50% duty cycle, and
+all registers of the block sample on the rising edge. ``clk`` must run whenever
+``rst_n`` is asserted, and ``tref_clk`` whenever ``tref_rst_n`` is asserted. Either
+clock may stop while its own reset is released.
 
 At 115 MHz the block takes 112,305 symbols a second, because one symbol grid takes
 1,024 cycles. A 14.4 Mcps carrier with 128-chip symbols delivers 112,500, so in

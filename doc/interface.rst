@@ -163,7 +163,7 @@ ingress follows these rules, on symbol beats only:
      - Beat 0 of the next grid
    * - Next grid of the window due, beat without ``in_first``
      - The window is aborted, the beat is ignored, and the ingress waits
-   * - Beat 1,023 of the last grid
+   * - Beat 1,023 of the last grid, without ``in_first``
      - The window is complete; the ingress waits
 
 The clock edge at which the last beat of a complete window is sampled is called T0
@@ -297,8 +297,8 @@ Reports come in the order in which the cancellation picked them, strongest first
 
 CONFIG_ERROR and ABORTS count events after T0 of the previous complete window (or
 after the core reset) and before T0 of this window. CANCEL_CYCLES depends on the
-implementation and is at most 24; every other field is exactly predicted by the
-reference model.
+implementation and is at most 24. TIMESTAMP and TS_INVALID follow the rules of the
+time reference below. Every other field is exactly predicted by the reference model.
 
 Time reference
 --------------
@@ -307,8 +307,9 @@ The time reference counts ``tref_clk`` rising edges in a 24-bit counter that
 starts at 0 when the time reference leaves reset and wraps at 2^24. The count
 crosses into the clk domain in Gray code. TIMESTAMP is the count as seen in the clk
 domain at T0. If N is the number of ``tref_clk`` rising edges between the release
-of ``tref_rst_n`` and T0, then N - 4 <= TIMESTAMP <= N (modulo 2^24), provided
-the time reference has been valid for the whole of that time.
+of ``tref_rst_n`` and T0, then N - 4 <= TIMESTAMP <= N (modulo 2^24) whenever
+TS_INVALID is 0, with N counted from the last release before T0. TIMESTAMP is free
+when TS_INVALID is 1.
 
 The clk domain takes a new sample of the count only when two successive samples
 agree and the value is the accepted one or its Gray successor. Any other sample, a
@@ -321,7 +322,8 @@ these bounds:
   to 8 ``tref_clk`` periods after it is released, and at a T0 up to 8
   ``tref_clk`` periods after ``rst_n`` is released,
 * it is 0 at a T0 that comes more than 16 ``tref_clk`` periods after the release
-  of the last reset of either kind,
+  of the last reset of either kind and after ``clk`` last started, provided
+  ``tref_clk`` has run since,
 * between these bounds it can take either value.
 
 Resets
