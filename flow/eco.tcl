@@ -240,18 +240,46 @@ proc cell_edges {grid low high} {
   }
   return [list $from $to]
 }
-# Guide a box of routing cells around the given points on Metal1 to Metal3
-proc add_guides {net xs ys} {
+# Guide a box of routing cells around the given points on Metal1 to the given routing level
+# (Metal3 unless named)
+proc add_guides {net xs ys {top 3}} {
   lassign [cell_edges $::grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
   lassign [cell_edges $::grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
   set rect [odb::Rect]
   $rect init $x0 $y0 $x1 $y1
-  foreach name {Metal1 Metal2 Metal3} {
-    set layer [[ord::get_db_tech] findLayer $name]
+  for {set level 1} {$level <= $top} {incr level} {
+    set layer [[ord::get_db_tech] findRoutingLayer $level]
     odb::dbGuide_create $net $layer $layer $rect 0
   }
   return [expr {($x1 - $x0) + ($y1 - $y0)}]
 }
+# The highest routing level of a net's guides, at least Metal3 and at most Metal5
+proc top_level {net} {
+  set top 3
+  foreach guide [$net getGuides] { set top [expr {max($top, [[$guide getLayer] getRoutingLevel])}] }
+  return [expr {min($top, 5)}]
+}
+
+# Cover each pin of every net that this round routes with guides from Metal1 to the net's top
+# guide layer over the routing cells within reach of the pin. The closure round of run 20 stopped
+# with DRT-0218 ("Guide is not connected to design") on five clock nets of clock-gate subtrees
+# (ctg_*_l2_0_out), whose incremental guides keep to Metal4 and Metal5. A stack of guides at each
+# pin lets the router reach every pin from the net's guides.
+set reach [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+set covered 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || ![llength [$net getGuides]]} continue
+  set top [top_level $net]
+  foreach point [pin_points $net] {
+    lassign $point x y
+    add_guides $net [list [expr {$x - $reach}] [expr {$x + $reach}]] [list [expr {$y - $reach}] [expr {$y + $reach}]] $top
+  }
+  incr covered
+}
+puts "Pins covered from Metal1 to the net's top guide layer: $covered nets"
+set unguided [unguided_nets $block]
+puts "Nets without guides, or with guides that do not join their pins, after the pin covers: [llength $unguided]"
 # A net without guides gets one box over all its pins. A net whose guides fall into pieces keeps
 # them, and each piece is joined to the first by a box over the nearest two boxes between them.
 set widest 0
@@ -284,7 +312,7 @@ foreach net $unguided {
         }
       }
       lassign $best gap ax ay bx by
-      set span [expr {max($span, [add_guides $net [list $ax $bx] [list $ay $by]])}]
+      set span [expr {max($span, [add_guides $net [list $ax $bx] [list $ay $by] [top_level $net]])}]
       set main [concat $main $piece]
     }
   }
