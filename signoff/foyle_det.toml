@@ -40,5 +40,5 @@ reason = "the SRAM view limits its read data outputs to 6.4e-14 pF, a load that 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_timebase.count_gray", "u_timebase.count[23]"]
-reason = "the time reference's 24-bit Gray count enters the clk domain through det_sync's two stages in det_time_sync, which takes a value only after TIME_VALID_RUN equal samples; the Gray count's top bit equals the binary count's, so synthesis keeps one register for both"
+from = ["u_timebase.count_gray", "u_timebase.count[23]", "u_timebase.running"]
+reason = "the time reference's 24-bit Gray count and its running flag (0 while the time reference is in reset) enter the clk domain through det_sync's two stages in det_time_sync, which takes a count only after two equal samples and restarts the valid run while the flag is 0; the Gray count's top bit equals the binary count's, so synthesis keeps one register for both"
