@@ -3,13 +3,16 @@
 ECO_VARIANT ?= eco
 ECO_START ?= $(VARIANT)_closed
 ECO_PERIOD := 8.695
-ECO_ROUNDS := 1 2
+# Round 1, the generic repair, meets 115 MHz on the present base (run 20). flow/eco/round2.tcl,
+# which buffers a bank read wire that run 18's base left short, is outside the build; it runs at
+# commit 254d024, whose rounds are 1 and 2.
+ECO_ROUNDS := 1
 ECO_DIR := build/foyle_det/$(ECO_VARIANT)
 ECO_SIGNOFF ?= build/signoff/foyle_det_$(subst /,_,$(ECO_VARIANT))
 START_RESULTS := build/foyle_det/$(ECO_START)/results
 LAST_ROUND := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 # Threads of each round (the rounds repeat exactly only at the same counts)
-ECO_ROUND_CORES := 8 8
+ECO_ROUND_CORES := 8
 # Rounds whose detailed route may leave markers for a later round to reroute (none: every round
 # fails on a marker, flow/eco.tcl)
 ECO_MARKER_ROUNDS :=

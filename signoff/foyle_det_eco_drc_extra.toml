@@ -6,7 +6,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-variant = "eco/round2"
+variant = "eco/round1"
 start = "base_closed"
 
 [files]

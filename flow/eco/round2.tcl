@@ -1,4 +1,6 @@
 # ECO round 2, data wires round a bank stack, found by path
+# Outside the build: the present base meets 115 MHz after round 1 (run 20). It runs at commit
+# 254d024 (ECO_ROUNDS := 1 2 in flow/eco.mk), on the base of run 18.
 
 # Round 1's sign-off left one endpoint short at slow on the planned tree's base (run 18,
 # -0.0136 ns): u_map.u_bank0.u_macro/A_DOUT[33] to u_map.bank_capture[33], whose last net runs
