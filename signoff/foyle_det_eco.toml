@@ -64,14 +64,14 @@ reason = "the time reference's 24-bit Gray count and its running flag (0 while t
 
 # ECO size: standard cells added, resized and moved over all rounds together, at most 3% of the
 # base's standard cells. Logic, buffers, clock tree, ties, delay cells and antenna diodes count,
-# fill, decap and tap cells do not. The closed base of the planned clock tree, where the rounds
-# start, holds 71,940 such cells (run 18), so the bound is 2,158 (release 1.0's base held 76,526
-# and its bound was 2,295). make eco-count gives the figure from the databases and recomputes the
-# bound from the base that the rounds start on.
+# fill, decap and tap cells do not. The closed base of the planned clock tree with the
+# time-reference mend, where the rounds start, holds 72,298 such cells (run 20), so the bound is
+# 2,168 (release 1.0's base held 76,526 and its bound was 2,295). make eco-count gives the figure
+# from the databases and recomputes the bound from the base that the rounds start on.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 2158
+max = 2168
 
 # Power and drop on the workload at the revision's period: the bench takes the clk period as a
 # plusarg, and the main configuration's workload runs at 9.09 ns
