@@ -238,22 +238,22 @@ pin, and you must count it when you balance your clock tree to the block.
      - 1.317 ns
      - 15
    * - Release 1.1 (not released), base
-     - 1.580 ns
-     - 1.060 ns
-     - 0.753 ns
-     - 18
+     - 1.544 ns
+     - 1.012 ns
+     - 0.702 ns
+     - 20
    * - Release 1.1 (not released), eco
-     - 1.580 ns
-     - 1.060 ns
-     - 0.753 ns
-     - 18
+     - 1.544 ns
+     - 1.012 ns
+     - 0.702 ns
+     - 20
 
-Release 1.1's planned clock tree puts the mean arrival 1.29 ns earlier at slow, 0.81 ns at
-typical and 0.56 ns at fast than release 1.0's, so the chip's clock balance to the block must
-be redone for it. Its skew at slow is 0.270 ns against release 1.0's 0.827 ns.
+Release 1.1's planned clock tree puts the mean arrival 1.32 ns earlier at slow, 0.86 ns at
+typical and 0.62 ns at fast than release 1.0's, so the chip's clock balance to the block must
+be redone for it. Its skew at slow is 0.369 ns against release 1.0's 0.827 ns.
 
-The mean is taken over the 6,791 flip-flops of ``clk`` on the signed-off database,
-extracted as sign-off does, with each corner timed in a session of its own
+The mean is taken over the flip-flops of ``clk`` on the signed-off database (6,791 in
+release 1.0, 6,793 in 1.1), extracted as sign-off does, with each corner timed in a session of its own
 (``make check-clock-tree``; ``CORNERS=typ`` for the typical corner).
 
 In functional operation ``rst_n`` and ``tref_rst_n`` reach only the first stage of
@@ -333,13 +333,13 @@ regenerates them from the grid.
      - 26.5 mW
      - 27.7 mW
 
-Release 1.1's base (run 18, signed off but not released) reads 63.1 mW: clock network
-7.8 mW, registers 19.2 mW, combinational logic 9.6 mW and macros 26.5 mW, and a static drop of
-0.275% on ``VDD`` and 0.273% on ``VSS`` (3.3 mV, 2.725% and 2.727% left to the chip), with the
-worst drop at the end of the clock trunk in the channel (x = 1,147 to 1,184 um, y = 836 um),
-where the five region tops of the clock tree stand together. Its 115 MHz revision reads
-65.9 mW (clock network 8.2 mW, registers 20.0 mW, logic 10.1 mW, macros 27.7 mW, sign-off's
-groups) and a drop of 0.287% on ``VDD`` and 0.285% on ``VSS`` (3.4 mV).
+Release 1.1's base (run 20, signed off but not released) reads 63.7 mW: clock network
+8.2 mW, registers 19.3 mW, combinational logic 9.8 mW and macros 26.5 mW, and a static drop of
+0.207% on ``VDD`` and 0.268% on ``VSS`` (2.5 and 3.2 mV, 2.79% and 2.73% left to the chip),
+with the worst drop at the end of the clock trunk in the channel (x = 1,121 to 1,166 um,
+y = 835 to 839 um), where the five region tops of the clock tree stand together. Its 115 MHz
+revision reads 66.6 mW (clock network 8.6 mW, registers 20.1 mW, logic 10.2 mW, macros
+27.7 mW, sign-off's groups) and a worst drop of 0.280% (3.4 mV).
 
 The table's figures are release 1.0's, from the signed-off databases that run 15 rebuilt (base:
 ``build/signoff/foyle_det``; eco: ``build/signoff/foyle_det_eco/final``), and the split
@@ -361,22 +361,27 @@ latch is needed, and the tester can run the two clocks independently.
    * - Chains
      - Clock
      - Flip-flops (release 1.0, run 15)
+     - Flip-flops (run 20)
      - Ports
    * - 0
      - ``clk``
      - 848
+     - 849
      - South edge, west strip
    * - 1 to 3
      - ``clk``
+     - 849 each
      - 849 each
      - South edge, west strip
    * - 4 to 7
      - ``clk``
      - 849 each
+     - 849 each, 850 in chain 7
      - South edge, east strip
    * - 8
      - ``tref_clk``
      - 49
+     - 50
      - South edge, next to ``tref_clk``
 
 In functional operation ``scan_en`` and ``test_mode`` must be held at 0, and the
@@ -395,7 +400,8 @@ The views are built, never committed. ``make views`` builds one set for each
 revision, the base into ``build/foyle_det/base/views/`` and the ECO revision into
 ``build/foyle_det/eco/views/``. From a clean checkout it first runs the whole flow
 to GDS for the base and its closure round (1 h 33 min in run 14), then the ECO rounds on
-the base's final database (about 70 minutes). The tools that it needs are listed in the README.
+the base's final database (about 70 minutes for release 1.0's five rounds, about 25 for
+release 1.1's one). The tools that it needs are listed in the README.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +456,8 @@ The following limits of the hand-off remain whatever that status is.
   thread counts, so release 1.0's Makefile pins run 11's counts (``GRT_CORES = 7`` for
   global routing, 8 for every other stage) and its ``flow/eco.mk`` pins run 12's rounds
   (``ECO_ROUND_CORES = 7 8 7 7 8``). A rebuild at other counts may not hold those names; the
-  rounds then stop with an error rather than edit other cells. Release 1.1's rounds find
-  their cells from the failing paths instead, and its round 4 exception for markers is gone.
+  rounds then stop with an error rather than edit other cells. Release 1.1's one round,
+  the generic repair, names no cell, and its round 4 exception for markers is gone.
 * Release 1.0's clock tree keeps seven wires that cross a bank stack, for which no net on
   the load's side switched within 150 ps, two of them in the trunk (0.43 and 0.33 ns of
   stage delay at slow in run 11's sign-off). Skew at the registers is 0.825 ns at slow,

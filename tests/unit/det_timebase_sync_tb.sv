@@ -152,6 +152,16 @@ module det_timebase_sync_tb;
     forced_at = $realtime;
   endtask
 
+  // Release tref_rst_n after a rising edge and let the count run on past the valid bound
+  task automatic release_tref();
+    #(TREF_PERIOD * 0.3);
+    tref_rst_n = 1'b1;
+    released_at = $realtime;
+    since_release = 0;
+    in_reset = 1'b0;
+    repeat (24) @(posedge tref_clk);
+  endtask
+
   // Assert tref_rst_n in the period in which the count stands at target, hold it for HOLD
   // periods, release it and let the count run on past the valid bound
   task automatic reset_at(input logic [23:0] target);
@@ -174,12 +184,7 @@ module det_timebase_sync_tb;
     asserted_at = $realtime;
     in_reset = 1'b1;
     repeat (HOLD) @(posedge tref_clk);
-    #(TREF_PERIOD * 0.3);
-    tref_rst_n = 1'b1;
-    released_at = $realtime;
-    since_release = 0;
-    in_reset = 1'b0;
-    repeat (24) @(posedge tref_clk);
+    release_tref();
     $display("case: tref_rst_n asserted with the count at %06h: errors so far %0d", target,
              errors);
   endtask
@@ -193,12 +198,7 @@ module det_timebase_sync_tb;
     @(posedge clk);
     rst = 1'b0;
     repeat (2) @(posedge tref_clk);
-    #(TREF_PERIOD * 0.3);
-    tref_rst_n = 1'b1;
-    released_at = $realtime;
-    since_release = 0;
-    in_reset = 1'b0;
-    repeat (24) @(posedge tref_clk);
+    release_tref();
     // Away from the wrap, then each of the last periods before it and the first after it
     reset_at(24'h123456);
     for (int d = -8; d <= 8; d++) begin

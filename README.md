@@ -23,18 +23,19 @@ that database (`runs/12_eco.rst`): 46 standard cells added, resized or moved ove
 (`runs/12_eco_signoff.txt`). The views, databases and GDS are built, not committed: `make
 views` rebuilds them. `signoff/pending` lists every open item.
 
-Release 1.1, a clock tree redesigned for power on both revisions, is built and signed off
-stage by stage but not yet released (run 18, `runs/18_tree_balance.rst`). Its base on the
-planned clock tree gave SIGNOFF PASS foyle_det with 29 checks passed: setup +0.381 ns at slow,
-hold +0.038 ns, 63.1 mW against release 1.0's 80.1 mW, the clock network 7.8 mW against
-24.2 mW, and skew 0.270 ns at slow against 0.827 ns (`runs/18_base_signoff.txt`). Its 115 MHz
-revision, two ECO rounds that find their cells from the failing paths, gave SIGNOFF PASS
-foyle_det_eco with 30 checks passed: setup +0.066 ns at slow, 65.9 mW, 6 cells changed
-against a bound of 2,158 (`runs/18_eco_signoff.txt`). Before release it still needs one clean
-`make signoff` of its commit, the kit's extra DRC rules on both GDS and the release runs;
-release 1.0 stays the current release until then and is rebuilt from its own commit (below).
-Release 1.1's tree puts the mean clock arrival 1.29 ns earlier at slow than release 1.0's, so
-the chip's clock balance to the block must be redone for it.
+Release 1.1, a clock tree redesigned for power on both revisions with the time-reference mend
+of commit d387530, is built and signed off but not yet released (run 20,
+`runs/20_time_reference_fix.rst`). One `make signoff` of commit 2753459, on the stages that a
+clean build of 239cee1 had made from the same inputs, passed every step. Its base gave SIGNOFF
+PASS foyle_det with 29 checks passed: setup +0.717 ns at slow, hold +0.030 ns, 63.7 mW against
+release 1.0's 80.1 mW, the clock network 8.2 mW against 24.2 mW, and skew 0.369 ns at slow
+against 0.827 ns (`runs/20_base_signoff.txt`). Its 115 MHz revision, ECO round 1 on that base,
+needed no change: SIGNOFF PASS foyle_det_eco with 30 checks passed, setup +0.322 ns at slow,
+66.6 mW, 0 cells changed against a bound of 2,168 (`runs/20_eco_signoff.txt`). Before release
+it still needs the kit's extra DRC rules on both GDS and the release runs; release 1.0 stays
+the current release until then and is rebuilt from its own commit (below). Release 1.1's tree
+puts the mean clock arrival 1.32 ns earlier at slow than release 1.0's, so the chip's clock
+balance to the block must be redone for it.
 
 ## Releases
 
@@ -71,8 +72,8 @@ figures are within the bound of 2,295.
 | Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4 |
 | Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4 |
 | Cancel iteration | at most 24 cycles | 21 (dense case, 12 passers into a full list) | bench `dense`, a031be4 |
-| Size | about 32,000 cells | 51,807 logic cells at LIST_DEPTH 16 | run 07, a031be4 |
-| Utilization | 53% on the routed design | 53.1% (own check on the closed base) | run 14, 38d3f36 (= run 11 closed) |
+| Size | about 32,000 cells | 51,807 logic cells at LIST_DEPTH 16; 51,991 with the time-reference mend | run 07, a031be4; run 20, d387530 |
+| Utilization | 53% on the routed design | 53.1% (own check on the closed base); release 1.1: 50.4% | run 14, 38d3f36 (= run 11 closed); run 20, 2753459 |
 | Outline | about 1.6:1, die 4,441,000 to 4,486,000 um2 | core 2,662.08 x 1,663.20 um (1.60:1), die 2,671.68 x 1,670.76 um (4,463,700 um2) | run 08, a46cc50 |
 | Global routing | no overflow | 0 (Metal2 34.1%, Metal3 34.0%, Metal4 11.3%, Metal5 12.8%) | run 11, 2260359 |
 | DRC | no marker | router: 0; sign-off deck: 0 (main rules); the kit's extra rules: 0 (`make drc-extra`, `runs/14_drc_extra.txt`) | run 14, 38d3f36 (= run 11 closed) |
@@ -81,33 +82,40 @@ figures are within the bound of 2,295.
 | Power | reported | 80.1 mW (sign-off, typical) | run 14, 38d3f36 (= run 11 closed) |
 | Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | sign-off: clocks pass; own check: skew 0.827 ns slow, port registers within 0.305 ns of the mean, banks within 0.060 ns of their capture flops | run 14, 38d3f36 (= run 11 closed) |
 | Scan | every chain shifts | 9 chains flushed, no mismatch; every scan output buffered | run 14, 38d3f36 (= run 11 closed) |
-| Clock network power (release 1.1) | at most 12 mW on the workload at 9.090 ns | release 1.1 base: 7.81 mW (1,467 clock cells: 87 buf_1, 557 buf_2, 240 buf_4, 285 buf_8, 188 buf_16, 110 gates); release 1.0: 24.2 mW (2,611 clock cells, 2,147 of them buf_16) | run 18, 2b13d15; run 16 |
-| Total power (release 1.1) | at most 68.0 mW base, 71.1 mW eco | release 1.1: 63.07 mW base, 65.92 mW eco (sign-off); release 1.0: 80.1 mW base, 83.7 mW eco | run 18, 2b13d15 and 06a3164; run 15 |
-| Mean insertion of `clk` (release 1.1) | at most 2.0 ns at slow | release 1.1: 1.580 ns on both revisions (typical 1.060, fast 0.753); release 1.0: 2.865 ns | run 18, 2b13d15; run 15 |
-| Skew of `clk` (release 1.1) | at most 0.45 ns at slow | release 1.1: 0.270 ns base, 0.268 ns eco (sign-off's clock_skew_ns 0.257 and 0.255); release 1.0: 0.827 ns | run 18, 2b13d15; run 15 |
-| Core clock, base (release 1.1) | 110 MHz, 0.35 ns margin aim, at least release 1.0's +0.325 ns | sign-off: setup +0.381 ns at slow, hold +0.038 ns; SIGNOFF PASS, 29 passed | run 18, 2b13d15 |
-| Core clock, eco (release 1.1) | 115 MHz after ECO, at most 3% of cells (2,158 of 71,940) | sign-off of round 2: setup +0.066 ns at slow, hold +0.038 ns, SIGNOFF PASS, 30 passed; 6 cells changed (0.01%; sign-off's eco_cells_changed 6) | run 18, 06a3164 |
+| Clock network power (release 1.1) | at most 12 mW on the workload at 9.090 ns | release 1.1 base: 8.25 mW (1,462 clock cells: 72 buf_1, 478 buf_2, 253 buf_4, 300 buf_8, 248 buf_16, 111 gates), eco 8.62 mW; release 1.0: 24.2 mW (2,611 clock cells, 2,147 of them buf_16) | run 20, 2753459; run 16 |
+| Total power (release 1.1) | at most 68.0 mW base, 71.1 mW eco | release 1.1: 63.74 mW base, 66.63 mW eco (sign-off); release 1.0: 80.1 mW base, 83.7 mW eco | run 20, 2753459 and c652a68; run 15 |
+| Mean insertion of `clk` (release 1.1) | at most 2.0 ns at slow | release 1.1: 1.544 ns on both revisions (typical 1.012, fast 0.702); release 1.0: 2.865 ns | run 20, 2753459; run 15 |
+| Skew of `clk` (release 1.1) | at most 0.45 ns at slow | release 1.1: 0.369 ns on both revisions (sign-off's clock_skew_ns 0.351); release 1.0: 0.827 ns | run 20, 2753459; run 15 |
+| Core clock, base (release 1.1) | 110 MHz, 0.35 ns margin aim, at least release 1.0's +0.325 ns | sign-off: setup +0.717 ns at slow, hold +0.030 ns; SIGNOFF PASS, 29 passed | run 20, 2753459 |
+| Core clock, eco (release 1.1) | 115 MHz after ECO, at most 3% of cells (2,168 of 72,298) | sign-off of round 1: setup +0.322 ns at slow, hold +0.030 ns, SIGNOFF PASS, 30 passed; 0 cells changed (sign-off's eco_cells_changed 0, the own count 0) | run 20, c652a68 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (default draw); seed 2: 28 of 30; seed 3: 30 of 30 | 4b42936 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4b42936 |
 
 ## Open items and known weaknesses
 
-- Release 1.1 is not released: both revisions are signed off (run 18) and meet the job's
-  power and tree targets (`make check-power-targets`), but they were built stage by stage,
-  with runs stopped and restarted, not by one clean `make signoff`; the kit's extra DRC rules
-  have not run on either GDS, and the release runs are not made. The 115 MHz revision's
-  setup margin is 0.066 ns, on the same bank read wire round the map column's middle bank
-  pair that release 1.0's rounds mended; a round with two buffers on it made the detailed
-  router fail (run 18, cause not found).
-- Release 1.1's base sits at 50.1% utilization against the 53% planned: the new tree and the
-  repairs take 132,600 um2 less cell area on the unchanged outline (the project's check
-  allows 45 to 56%).
-- Release 1.1's worst static drop (0.275%, 3.3 mV) lies at the end of the clock trunk, where
-  the five region tops stand together; release 1.0's was 0.143%.
+- Release 1.0 (2cf3358) carries the time-reference defect that d387530 mends: a `tref_rst_n`
+  asserted in the `tref_clk` periods of the counts 0xFFFFFD and 0xFFFFFE (two of every 2^24
+  periods) leaves TS_INVALID at 0, and TIMESTAMP 0 passes as valid, through that reset and
+  for 8 periods after it.
+- Release 1.1 is not released: both revisions are signed off and meet the job's power and
+  tree targets (run 20, `make check-power-targets`), but the kit's extra DRC rules have not
+  run on either GDS and the release runs are not made. Run 20's `make signoff` was not from an
+  empty checkout throughout: a clean build of 239cee1 made every stage, and the passing `make
+  signoff` of 2753459 reused them after a crossing entry and the ECO's round list changed
+  (both outside the stages' inputs); the ECO sign-off was then rerun at c652a68 for its bound.
+- Release 1.1's base sits at 50.4% utilization against the 53% planned: the new tree and the
+  repairs take about 120,500 um2 less cell area than release 1.0 on the outline fixed at the
+  freeze (the project's check allows 50 to 56%, the floorplan check 45 to 56%).
+- Release 1.1's worst static drop (0.268%, 3.2 mV on VSS) lies at the end of the clock trunk
+  (x = 1,121 to 1,166 um, y = 835 to 839 um), where the five region tops stand together;
+  release 1.0's was 0.143%.
+- `flow/eco/round2.tcl`, the buffer beside the map column's middle bank pair that run 18's
+  base needed at 115 MHz, is outside the build (it runs at 254d024); a version with two
+  buffers on that wire made the detailed router fail (run 18, cause not found).
 - `flow/closure/tree_balance.tcl`, `flow/clock_tree.tcl` and `flow/post_cts.tcl` each walk
   a clock net down to its registers with loops of the same shape; they run in separate
   sessions and share no file.
-- Size: 51,807 logic cells at LIST_DEPTH 16 against about 32,000 planned (`signoff/pending`,
+- Size: 51,991 logic cells at LIST_DEPTH 16 against about 32,000 planned (`signoff/pending`,
   `cell_count`); LIST_DEPTH 16 is the setting nearest the plan.
 - Release 1.0: the base's setup margin is 0.325 ns against the aim of 0.35 ns (25 ps
   short); the 115 MHz revision passes with 46 of its 2,295 allowed cell changes; its ECO
@@ -125,6 +133,11 @@ at LIST_DEPTH 16. The outline at 53% utilization, taken from the routed design o
 07 (52.6%: cells 1,128,684 um2 and macros 1,200,819 um2), is a core of 2,662.08 x
 1,663.20 um (4,427,571 um2) and a die of 2,671.68 x 1,670.76 um (4,463,736 um2).
 After freeze, an RTL change needs a reason from a report, a review or a failing test.
+Since the freeze the RTL has changed once: commit d387530 makes a time-reference reset that
+lands as the count wraps set TS_INVALID (a failing unit test,
+`tests/unit/run_timebase_sync.sh`, run 20). Its synthesis gives 51,991 logic cells
+(749,189 um2 without buffers). The outline stays the one fixed at the freeze
+(`flow/outline.tcl`), which prints what 53% would need for the present netlist.
 
 LIST_DEPTH is 16, the setting nearest the planned 32,000 cells, and the
 specification's planned size is corrected to about 52,000 cells.
@@ -158,7 +171,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on
-the RTL, the unit test of the time-reference synchronizer, the flow through
+the RTL, the unit tests of the time-reference synchronizer and of the counter with it, the flow through
 legalized placement with the project's floorplan and scan check and
 `signoff run --early`, and the four-state Icarus simulation of the synthesized
 netlist. It took 686 seconds on a clean clone of commit 6a6d051, at lowered priority
@@ -180,10 +193,12 @@ clean checkout (run 14, `runs/14_clean_signoff.rst`) it took 1 h 33 min to the c
 base's GDS, 14 minutes more to the base's verdict, and 115 minutes for the five ECO rounds
 and the sign-off runs beside them: 3 h 28 min in all. Run 15, one clean run of release
 1.0's commit beside other work, took 4 h 13 min, 147 minutes of it after the GDS (both
-release 1.0). The flow repeats exactly only at the same thread counts, so the build pins
+release 1.0). Run 20's first clean build of release 1.1 reached the closed base's GDS in 1 h 34 min,
+and `make signoff` of 2753459 took 21 minutes after the GDS with one ECO round. The flow repeats exactly only at the same thread counts, so the build pins
 them: 8 threads for every stage but global routing (`GRT_CORES = 7`), 8 for the closure
-round and for each ECO round (`ECO_ROUND_CORES` in `flow/eco.mk`); release 1.1's rounds
-find their cells from the failing paths, not by name. Each ECO round's own sign-off run times it only
+round and for each ECO round (`ECO_ROUND_CORES` in `flow/eco.mk`). Release 1.1 has one ECO
+round, the generic repair; `flow/eco/round2.tcl`, which finds its wire from the failing path,
+is outside the build and runs at commit 254d024 (run 18). Each ECO round's own sign-off run times it only
 (`ECO_SIGNOFF_ONLY = timing`; empty runs it whole); the last round is signed off whole by
 `make eco-signoff`.
 
@@ -247,7 +262,7 @@ Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module per file; kit cells and macros only in the `det_sram_512x64`, `det_clock_gate`, `det_sync` and `det_reset_sync` wrappers |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/` | Generated cases, the time-sync unit test and the four-state check |
+| `tests/` | Generated cases, the time-reference unit tests and the four-state check |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Flow settings and the setup, floorplan, power grid, scan and clock scripts |
 | `scripts/` | The project's own checks |
