@@ -149,7 +149,11 @@ and runs at 254d024. Neither commit changes an input of a stage before the sign-
 ``make signoff SIGNOFF_FLAGS=--record`` of 2753459 ran in the same build and reused every
 stage: it started 13:24 UTC and ended ``signoff: every step passed``, 21 minutes after the GDS.
 The ECO's bound was then recomputed from the base's 72,298 standard cells (2,168, commit
-c652a68) and ``make eco-signoff SIGNOFF_FLAGS=--record`` rerun on the same databases.
+c652a68) and ``make eco-signoff SIGNOFF_FLAGS=--record`` rerun on the same databases: SIGNOFF
+PASS foyle_det_eco, 30 passed, with the figures of the run before, the own count 0 of 2,168 and
+scan shift through all nine chains (``eco-signoff: every step passed``). ``runs/signoff.csv`` is
+the base's rows as make signoff wrote them and the revision's as the rerun wrote them, equal to
+make signoff's.
 
 Figures against release 1.1 before the mend (run 18) and release 1.0 (runs 15 and 16)
 ---------------------------------------------------------------------------------------

@@ -124,7 +124,7 @@ figures are within the bound of 2,295.
   stack, and skew at the registers is 0.827 ns at slow.
 - Four mutants of the default draw survive, with their reasons in `doc/verification.rst`;
   the CAP clamp branch of `det_cancel` cannot be reached; sign-off's rtl check rests 2 of
-  23,123 compare points on random cycles, not on a proof.
+  23,132 compare points (run 20; 23,123 in release 1.0) on random cycles, not on a proof.
 
 ## RTL freeze
 
