@@ -31,7 +31,8 @@ PASS foyle_det with 29 checks passed: setup +0.717 ns at slow, hold +0.030 ns, 6
 release 1.0's 80.1 mW, the clock network 8.2 mW against 24.2 mW, and skew 0.369 ns at slow
 against 0.827 ns (`runs/20_base_signoff.txt`). Its 115 MHz revision, ECO round 1 on that base,
 needed no change: SIGNOFF PASS foyle_det_eco with 30 checks passed, setup +0.322 ns at slow,
-66.6 mW, 0 cells changed against a bound of 2,168 (`runs/20_eco_signoff.txt`). Before release
+66.6 mW, 0 cells changed against a bound of 2,168 (its sign-off rerun at c652a68 with that
+bound, `runs/20_eco_signoff.txt`). Before release
 it still needs the kit's extra DRC rules on both GDS and the release runs; release 1.0 stays
 the current release until then and is rebuilt from its own commit (below). Release 1.1's tree
 puts the mean clock arrival 1.32 ns earlier at slow than release 1.0's, so the chip's clock
