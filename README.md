@@ -25,8 +25,8 @@ views` rebuilds them. `signoff/pending` lists every open item.
 
 Release 1.1, a clock tree redesigned for power on both revisions with the time-reference mend
 of commit d387530, is built and signed off but not yet released (run 20,
-`runs/20_time_reference_fix.rst`). One `make signoff` of commit 2753459, on the stages that a
-clean build of 239cee1 had made from the same inputs, passed every step. Its base gave SIGNOFF
+`runs/20_time_reference_fix.rst`). One `make signoff` of commit 2753459, on the stages of a clean
+build of 93dc03c whose closure round ran again at 239cee1, passed every step. Its base gave SIGNOFF
 PASS foyle_det with 29 checks passed: setup +0.717 ns at slow, hold +0.030 ns, 63.7 mW against
 release 1.0's 80.1 mW, the clock network 8.2 mW against 24.2 mW, and skew 0.369 ns at slow
 against 0.827 ns (`runs/20_base_signoff.txt`). Its 115 MHz revision, ECO round 1 on that base,
@@ -101,9 +101,10 @@ figures are within the bound of 2,295.
 - Release 1.1 is not released: both revisions are signed off and meet the job's power and
   tree targets (run 20, `make check-power-targets`), but the kit's extra DRC rules have not
   run on either GDS and the release runs are not made. Run 20's `make signoff` was not from an
-  empty checkout throughout: a clean build of 239cee1 made every stage, and the passing `make
-  signoff` of 2753459 reused them after a crossing entry and the ECO's round list changed
-  (both outside the stages' inputs); the ECO sign-off was then rerun at c652a68 for its bound.
+  empty checkout throughout: a clean build of 93dc03c made the stages (its closure round ran
+  again at 239cee1), and the passing `make signoff` of 2753459 reused them after a crossing
+  entry and the ECO's round list changed (both outside the stages' inputs); the ECO sign-off
+  was then rerun at c652a68 for its bound.
 - Release 1.1's base sits at 50.4% utilization against the 53% planned: the new tree and the
   repairs take about 120,500 um2 less cell area than release 1.0 on the outline fixed at the
   freeze (the project's check allows 50 to 56%, the floorplan check 45 to 56%).
