@@ -145,7 +145,8 @@ The two clocks are asynchronous and need no phase relation. ``tref_clk`` must st
 below a quarter of the ``clk`` frequency. The SDC gives both a 50% duty cycle, and
 all registers of the block sample on the rising edge. ``clk`` must run whenever
 ``rst_n`` is asserted, and ``tref_clk`` whenever ``tref_rst_n`` is asserted. Either
-clock may stop while its own reset is released.
+clock may stop while its own reset is released, but ``clk`` must run from each beat
+with ``in_first`` until its window is complete or aborted.
 
 At 115 MHz the block takes 112,305 symbols a second, because one symbol grid takes
 1,024 cycles. A 14.4 Mcps carrier with 128-chip symbols delivers 112,500, so in
