@@ -244,7 +244,8 @@ which show the checks failing on damaged copies, and `make image-final` (a pictu
 `scripts/fit_layer_rc.py` writes `flow/layer_rc.tcl`, the flow's layer capacitances
 fitted to a routed design's extraction (run 06), scaled for each corner.
 `scripts/gds_compare.py A.gds B.gds` compares two GDS streams record by record, apart from
-their date stamps (exit 0 equal, 1 different, 2 unreadable; run 21). A stage is
+their date stamps (exit 0 equal, 1 different, 2 unreadable; run 21), and
+`scripts/gds_compare_fault.py GDS` shows it failing on damaged copies of a GDS. A stage is
 rebuilt when the content of its inputs changes. Results go to
 `build/foyle_det/$(VARIANT)/` (default `base`), and `make signoff VARIANT=...` passes
 the variant to the sign-off configuration.
