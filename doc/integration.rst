@@ -238,12 +238,12 @@ pin, and you must count it when you balance your clock tree to the block.
      - 1.872 ns
      - 1.317 ns
      - 15
-   * - Release 1.1 (not released), base
+   * - Release 1.1, base
      - 1.544 ns
      - 1.012 ns
      - 0.702 ns
      - 20
-   * - Release 1.1 (not released), eco
+   * - Release 1.1, eco
      - 1.544 ns
      - 1.012 ns
      - 0.702 ns
@@ -334,7 +334,7 @@ regenerates them from the grid.
      - 26.5 mW
      - 27.7 mW
 
-Release 1.1's base (run 20, signed off but not released) reads 63.7 mW: clock network
+Release 1.1's base (runs 20 and 21) reads 63.7 mW: clock network
 8.2 mW, registers 19.3 mW, combinational logic 9.8 mW and macros 26.5 mW, and a static drop of
 0.207% on ``VDD`` and 0.268% on ``VSS`` (2.5 and 3.2 mV, 2.79% and 2.73% left to the chip),
 with the worst drop at the end of the clock trunk in the channel (x = 1,121 to 1,166 um,

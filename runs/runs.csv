@@ -22,3 +22,4 @@ run,commit,list_depth,stage,wns_ns,tns_ns,hold_ns,overflow,drc,logic_cells,cell_
 18,2b13d15,16,"planned clock tree balanced on the routed extraction and closed (make closure): SIGNOFF PASS foyle_det, 29 passed, 63.07 mW, clock network 7.81 mW, skew 0.270 ns and mean 1.580 ns at slow; 115 MHz revision by two ECO rounds found by path: SIGNOFF PASS foyle_det_eco, 30 passed, 65.92 mW, 6 cells changed",+0.3814 (sign-off slow; eco +0.0656 at 8.695 ns),0,+0.038 (sign-off),0 after global route,0 router markers; sign-off drc clean (extra rules not run),51807,744346,50.1,18_tree_balance.rst,+0.381 (scripts/final_timing.tcl),0.381432
 19,2cf3358,16,"the kit's extra DRC rules on release 1.0's 115 MHz GDS (round 5 of run 15's clean build): 862 rules, no marker, 4 h 07 min",,,,,0 (extra rules),51807,,,19_drc_extra_eco_1_0.txt,,
 20,2753459,16,"time-reference mend (d387530) on release 1.1's flow, outline fixed at the freeze (93dc03c), pin guide stacks for the closure's incremental routing (239cee1): clean build, then make signoff of 2753459 on its stages, every step passed: SIGNOFF PASS foyle_det, 29 passed, 63.74 mW, clock network 8.25 mW, skew 0.369 ns and mean 1.544 ns at slow; 115 MHz revision by ECO round 1 alone, no cell changed: SIGNOFF PASS foyle_det_eco, 30 passed, 66.63 mW (rerun at c652a68 for the bound 2,168)",+0.7172 (sign-off slow; eco +0.3222 at 8.695 ns),0,+0.030 (sign-off),0 after global route (Metal2 33.1%; Metal3 32.4%; Metal4 10.7%; Metal5 12.5%),0 router markers; sign-off drc clean (extra rules not run),51991,749189,50.4,20_time_reference_fix.rst,+0.717 (scripts/final_timing.tcl),0.717167
+21,87235f8,16,"release 1.1: one clean make signoff of 87235f8 passed every step in 2 h 05 min (SIGNOFF PASS foyle_det, 30 passed; foyle_det_eco, 31 passed, 0 cells changed), its GDS equal to run 20's apart from date stamps; signoff run --release passed on both revisions (30 and 31 passed); the kit's extra DRC rules on run 20's GDS of both revisions: 862 rules, no marker",+0.7172 (sign-off slow; eco +0.3222 at 8.695 ns),0,+0.030 (sign-off),0 after global route (as run 20),0 router markers; sign-off drc clean; extra rules clean on both GDS,51991,749189,50.4,21_release_1_1.rst,+0.717 (scripts/final_timing.tcl),0.717167

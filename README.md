@@ -10,42 +10,44 @@ time with their side lobes, and reports each detection to the demodulator exactl
 IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist macros, for 110 MHz
 (revision `base`) and, by timing ECO, 115 MHz (revision `eco`).
 
-![Routed design, run 11](runs/11_routed.png)
+![Routed design, release 1.1 (run 20)](runs/20_routed.png)
 
-**Release 1.0 is the current release: the base is signed off at 110 MHz and the ECO
-revision at 115 MHz.** Run 11's closed database (run 11's flow and one closure round,
-`runs/11_closure.rst`) gave SIGNOFF PASS foyle_det with 29 checks passed: setup +0.325 ns
-at slow, hold +0.015 ns, clock, electrical, DRC, LVS, antenna, IR, power, equivalence and
-gate-level simulation clean (`runs/11_closed_signoff.txt`), and the project's own checks
-passed on it (`runs/11_own_checks.txt`). The 115 MHz revision comes from five ECO rounds on
-that database (`runs/12_eco.rst`): 46 standard cells added, resized or moved over the rounds
-(0.06%; bound 3%, 2,295 cells), and SIGNOFF PASS foyle_det_eco with 30 checks passed
-(`runs/12_eco_signoff.txt`). The views, databases and GDS are built, not committed: `make
-views` rebuilds them. `signoff/pending` lists every open item.
+**Release 1.1 is the current release, commit 87235f8: the base is signed off at 110 MHz and
+the ECO revision at 115 MHz, with a clock tree redesigned for power and the time-reference
+mend of commit d387530.** One `make signoff` from an empty checkout of 87235f8 passed every
+step in 2 h 05 min (run 21, `runs/21_release_1_1.rst`). Its base gave SIGNOFF PASS foyle_det
+with 30 checks passed: setup +0.717 ns at slow, hold +0.030 ns, 63.7 mW against release 1.0's
+80.1 mW, the clock network 8.2 mW against 24.2 mW, and skew 0.369 ns at slow against 0.827 ns.
+Its 115 MHz revision, ECO round 1 on that base, needed no change: SIGNOFF PASS foyle_det_eco
+with 31 checks passed, setup +0.322 ns at slow, 66.6 mW, 0 cells changed against a bound of
+2,168 (`runs/21_clean_signoff.txt`). `signoff run --release` passed on both revisions of that
+build (`runs/21_release_base.txt`, `runs/21_release_eco.txt`), and the kit's extra DRC rules
+found no marker on either GDS (`runs/21_drc_extra.txt`, `runs/21_drc_extra_eco.txt`). The
+layout is the one that run 20 built first (`runs/20_time_reference_fix.rst`). Release 1.1's
+tree puts the mean clock arrival 1.32 ns earlier at slow than release 1.0's, so the chip's
+clock balance to the block must be redone for it. The views, databases and GDS are built,
+not committed: `make views` rebuilds them. `signoff/pending` lists every open item.
 
-Release 1.1, a clock tree redesigned for power on both revisions with the time-reference mend
-of commit d387530, is built and signed off but not yet released (run 20,
-`runs/20_time_reference_fix.rst`). One `make signoff` of commit 2753459, on the stages of a clean
-build of 93dc03c whose closure round ran again at 239cee1, passed every step. Its base gave SIGNOFF
-PASS foyle_det with 29 checks passed: setup +0.717 ns at slow, hold +0.030 ns, 63.7 mW against
-release 1.0's 80.1 mW, the clock network 8.2 mW against 24.2 mW, and skew 0.369 ns at slow
-against 0.827 ns (`runs/20_base_signoff.txt`). Its 115 MHz revision, ECO round 1 on that base,
-needed no change: SIGNOFF PASS foyle_det_eco with 30 checks passed, setup +0.322 ns at slow,
-66.6 mW, 0 cells changed against a bound of 2,168 (its sign-off rerun at c652a68 with that
-bound, `runs/20_eco_signoff.txt`). Before release
-it still needs the kit's extra DRC rules on both GDS and the release runs; release 1.0 stays
-the current release until then and is rebuilt from its own commit (below). Release 1.1's tree
-puts the mean clock arrival 1.32 ns earlier at slow than release 1.0's, so the chip's clock
-balance to the block must be redone for it.
+Release 1.0, commit 2cf3358, stays buildable from its own commit; it carries the
+time-reference defect that release 1.1 mends (see the known weaknesses). Run 11's closed
+database gave SIGNOFF PASS foyle_det with 29 checks passed: setup +0.325 ns at slow, hold
++0.015 ns (`runs/11_closed_signoff.txt`, `runs/11_closure.rst`). Its 115 MHz revision came
+from five ECO rounds (`runs/12_eco.rst`): 46 standard cells added, resized or moved (0.06%;
+bound 3%, 2,295 cells), and SIGNOFF PASS foyle_det_eco with 30 checks passed
+(`runs/12_eco_signoff.txt`).
 
 ## Releases
 
 | Release | Commit | Clean `make signoff` | Release runs | Content |
 |---|---|---|---|---|
+| 1.1 | 87235f8 | run 21 (`runs/21_release_1_1.rst`, 2 h 05 min) | `signoff run --release` on each revision of run 21's build (`runs/21_release_base.txt`, 30 passed; `runs/21_release_eco.txt`, 31 passed) | base at 110 MHz and ECO revision at 115 MHz (one round, no cell changed), planned clock tree, time-reference mend |
 | 1.0 | 2cf3358 | run 15 (`runs/15_release_1_0.rst`) | `signoff run --release` on each revision (`runs/13_release_base.txt`, 30 passed; `runs/13_release_eco.txt`, 31 passed), made on commit 8125c3a's build | base at 110 MHz and ECO revision at 115 MHz (five rounds), stock clock tree |
 
-To rebuild a release, check out its commit and run `make signoff` (about 3.5 hours on a
-machine with 15 cores). For release 1.0, run 15 rebuilt from a clean checkout of 2cf3358
+To rebuild a release, check out its commit and run `make signoff` (on a machine with 15
+cores, about 2 hours for release 1.1 and 3.5 hours for release 1.0). For release 1.1, run 21
+built 87235f8 from a clean checkout: every step passed, its GDS equal to run 20's apart from
+date stamps (`scripts/gds_compare.py`), and the kit's extra DRC rules ran on run 20's GDS of
+both revisions (862 rules each, no marker). For release 1.0, run 15 rebuilt from a clean checkout of 2cf3358
 the base with the same sign-off figures as run 11 and the 115 MHz revision with the same as
 run 12, and every step of `make signoff` passed in that one run. The release runs of
 `runs/13_*` gave the same figures on 8125c3a's build. Commit 2cf3358 differs from the commit
@@ -55,7 +57,7 @@ temporary file (run 15). The kit's extra DRC rules passed on the base's GDS of r
 (`runs/14_drc_extra.txt`) and on its 115 MHz GDS, round 5 of run 15's clean build (862
 rules, no marker, `runs/19_drc_extra_eco_1_0.txt`).
 
-Sign-off's `eco_cells_changed` of the 115 MHz revision is 44, and the ECO's own count
+In release 1.0, sign-off's `eco_cells_changed` of the 115 MHz revision is 44, and the ECO's own count
 (`make eco-count`) is 46. Both compare the final database with the start database and
 agree on 24 resized and 16 moved cells. Of the 6 added cells, sign-off counts the 4
 buffers, while the own count also counts the 2 antenna diodes (sg13g2_antennanp,
@@ -67,28 +69,26 @@ figures are within the bound of 2,295.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | sign-off: setup +0.325 ns at slow, hold +0.015 ns; SIGNOFF PASS (margin aim 0.35 ns missed by 25 ps) | run 14 (clean `make signoff`, 38d3f36), database identical to run 11 closed |
-| Flow against sign-off | about 50 ps | closed base: +0.325 ns (`scripts/final_timing.tcl`) against +0.3255 ns; run 11 before closure: -0.054 against -0.0538 ns | run 11, 112c43d |
-| Core clock, eco | 115 MHz (8.695 ns) after ECO, at most 3% of cells changed | sign-off of round 5: setup +0.054 ns at slow, hold +0.015 ns, SIGNOFF PASS; 46 cells changed (0.06%, bound 2,295 of the base's 76,526) | run 14 (clean `make signoff`, 4875ab5), rounds identical to run 12 |
-| Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4 |
-| Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4 |
+| Core clock, base | 110 MHz (9.090 ns), slow corner, 0.35 ns margin | release 1.1: setup +0.717 ns at slow, hold +0.030 ns, SIGNOFF PASS (30 passed); release 1.0: +0.325 ns, hold +0.015 ns (margin aim missed by 25 ps) | run 21, 87235f8 (run 20's figures); run 14, 38d3f36 |
+| Flow against sign-off | about 50 ps | release 1.1 closed base: +0.717 ns (`scripts/final_timing.tcl`) against +0.7172 ns; release 1.0: +0.325 against +0.3255 ns, and before closure -0.054 against -0.0538 ns | run 21, 87235f8; run 11, 112c43d |
+| Core clock, eco | 115 MHz (8.695 ns) after ECO, at most 3% of cells changed | release 1.1: round 1, setup +0.322 ns at slow, hold +0.030 ns, SIGNOFF PASS (31 passed), 0 cells changed (sign-off and own count; bound 2,168 of 72,298); release 1.0: round 5, +0.054 ns, 46 cells changed (bound 2,295 of 76,526) | run 21, 87235f8; run 14, 4875ab5 |
+| Throughput | 1,024 cycles per symbol grid | 1,024 (`FIGURE cycles_per_symbol`) | bench `workload`, a031be4; run 21 |
+| Report latency | exactly 2,048 cycles | 2,048 in every run | bench, a031be4; run 21 |
 | Cancel iteration | at most 24 cycles | 21 (dense case, 12 passers into a full list) | bench `dense`, a031be4 |
-| Size | about 32,000 cells | 51,807 logic cells at LIST_DEPTH 16; 51,991 with the time-reference mend | run 07, a031be4; run 20, d387530 |
-| Utilization | 53% on the routed design | 53.1% (own check on the closed base); release 1.1: 50.4% | run 14, 38d3f36 (= run 11 closed); run 20, 2753459 |
+| Size | about 32,000 cells | 51,991 logic cells at LIST_DEPTH 16 (51,807 before the time-reference mend) | run 20, d387530; run 07, a031be4 |
+| Utilization | 53% on the routed design | release 1.1: 50.4%; release 1.0: 53.1% (own check on the closed base) | run 21, 87235f8; run 14, 38d3f36 |
 | Outline | about 1.6:1, die 4,441,000 to 4,486,000 um2 | core 2,662.08 x 1,663.20 um (1.60:1), die 2,671.68 x 1,670.76 um (4,463,700 um2) | run 08, a46cc50 |
-| Global routing | no overflow | 0 (Metal2 34.1%, Metal3 34.0%, Metal4 11.3%, Metal5 12.8%) | run 11, 2260359 |
-| DRC | no marker | router: 0; sign-off deck: 0 (main rules); the kit's extra rules: 0 (`make drc-extra`, `runs/14_drc_extra.txt`) | run 14, 38d3f36 (= run 11 closed) |
-| Antenna | no violation | 0 | run 14, 38d3f36 (= run 11 closed) |
-| Static IR drop | 3% per rail | 0.113% VDD, 0.143% VSS (sign-off, at the assumed TopMetal2 crossings) | run 14, 38d3f36 (= run 11 closed) |
-| Power | reported | 80.1 mW (sign-off, typical) | run 14, 38d3f36 (= run 11 closed) |
-| Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | sign-off: clocks pass; own check: skew 0.827 ns slow, port registers within 0.305 ns of the mean, banks within 0.060 ns of their capture flops | run 14, 38d3f36 (= run 11 closed) |
-| Scan | every chain shifts | 9 chains flushed, no mismatch; every scan output buffered | run 14, 38d3f36 (= run 11 closed) |
-| Clock network power (release 1.1) | at most 12 mW on the workload at 9.090 ns | release 1.1 base: 8.25 mW (1,462 clock cells: 72 buf_1, 478 buf_2, 253 buf_4, 300 buf_8, 248 buf_16, 111 gates), eco 8.62 mW; release 1.0: 24.2 mW (2,611 clock cells, 2,147 of them buf_16) | run 20, 2753459; run 16 |
-| Total power (release 1.1) | at most 68.0 mW base, 71.1 mW eco | release 1.1: 63.74 mW base, 66.63 mW eco (sign-off); release 1.0: 80.1 mW base, 83.7 mW eco | run 20, 2753459 and c652a68; run 15 |
-| Mean insertion of `clk` (release 1.1) | at most 2.0 ns at slow | release 1.1: 1.544 ns on both revisions (typical 1.012, fast 0.702); release 1.0: 2.865 ns | run 20, 2753459; run 15 |
-| Skew of `clk` (release 1.1) | at most 0.45 ns at slow | release 1.1: 0.369 ns on both revisions (sign-off's clock_skew_ns 0.351); release 1.0: 0.827 ns | run 20, 2753459; run 15 |
-| Core clock, base (release 1.1) | 110 MHz, 0.35 ns margin aim, at least release 1.0's +0.325 ns | sign-off: setup +0.717 ns at slow, hold +0.030 ns; SIGNOFF PASS, 29 passed | run 20, 2753459 |
-| Core clock, eco (release 1.1) | 115 MHz after ECO, at most 3% of cells (2,168 of 72,298) | sign-off of round 1: setup +0.322 ns at slow, hold +0.030 ns, SIGNOFF PASS, 30 passed; 0 cells changed (sign-off's eco_cells_changed 0, the own count 0) | run 20, c652a68 |
+| Global routing | no overflow | release 1.1: 0 (Metal2 33.1%, Metal3 32.4%, Metal4 10.7%, Metal5 12.5%); release 1.0: 0 | run 20, 2753459; run 11, 2260359 |
+| DRC | no marker | release 1.1: router 0, sign-off deck 0 (main rules), the kit's extra rules 0 on both GDS (`runs/21_drc_extra.txt`, `runs/21_drc_extra_eco.txt`); release 1.0: the same (`runs/14_drc_extra.txt`, `runs/19_drc_extra_eco_1_0.txt`) | run 21, 87235f8 and c652a68; runs 14 and 19 |
+| Antenna | no violation | release 1.1: 0 (sign-off); a stricter probe deck marks one net at 200.13 against 200 (`runs/21_release_1_1.rst`); release 1.0: 0 | run 21; run 14 |
+| Static IR drop | 3% per rail | release 1.1: 0.207% VDD, 0.268% VSS; release 1.0: 0.113% VDD, 0.143% VSS (sign-off, at the assumed TopMetal2 crossings) | run 21, 87235f8; run 14, 38d3f36 |
+| Power | reported | release 1.1: 63.7 mW base, 66.6 mW eco; release 1.0: 80.1 mW base, 83.7 mW eco (sign-off, typical) | run 21, 87235f8; run 15 |
+| Clock tree | clock-pin slew 150 ps, port registers within 0.5 ns of the mean | release 1.1: sign-off's clocks pass (slew 133.5 ps); own check: skew 0.369 ns at slow, port registers within 0.154 ns of the mean, banks within 0.071 ns of their capture flops; release 1.0: skew 0.827 ns, 0.305 ns, 0.060 ns | run 21, 87235f8; run 14, 38d3f36 |
+| Scan | every chain shifts | 9 chains flushed on both revisions, no mismatch; every scan output buffered | run 21, 87235f8; run 14 |
+| Clock network power (release 1.1) | at most 12 mW on the workload at 9.090 ns | base 8.25 mW (1,462 clock cells: 72 buf_1, 478 buf_2, 253 buf_4, 300 buf_8, 248 buf_16, 111 gates), eco 8.62 mW; release 1.0: 24.2 mW (2,611 clock cells, 2,147 of them buf_16) | run 20, 2753459 (run 21: 8.246 mW); run 16 |
+| Total power (release 1.1) | at most 68.0 mW base, 71.1 mW eco | 63.74 mW base, 66.63 mW eco (sign-off) | run 21, 87235f8 (= run 20) |
+| Mean insertion of `clk` (release 1.1) | at most 2.0 ns at slow | 1.544 ns on both revisions (typical 1.012, fast 0.702); release 1.0: 2.865 ns | run 20, 2753459 (run 21: 1.544 ns at slow); run 15 |
+| Skew of `clk` (release 1.1) | at most 0.45 ns at slow | 0.369 ns on both revisions (sign-off's clock_skew_ns 0.351); release 1.0: 0.827 ns | run 21, 87235f8 (= run 20); run 15 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (default draw); seed 2: 28 of 30; seed 3: 30 of 30 | 4b42936 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4b42936 |
 
@@ -98,13 +98,11 @@ figures are within the bound of 2,295.
   asserted in the `tref_clk` periods of the counts 0xFFFFFD and 0xFFFFFE (two of every 2^24
   periods) leaves TS_INVALID at 0, and TIMESTAMP 0 passes as valid, through that reset and
   for 8 periods after it.
-- Release 1.1 is not released: both revisions are signed off and meet the job's power and
-  tree targets (run 20, `make check-power-targets`), but the kit's extra DRC rules have not
-  run on either GDS and the release runs are not made. Run 20's `make signoff` was not from an
-  empty checkout throughout: a clean build of 93dc03c made the stages (its closure round ran
-  again at 239cee1), and the passing `make signoff` of 2753459 reused them after a crossing
-  entry and the ECO's round list changed (both outside the stages' inputs); the ECO sign-off
-  was then rerun at c652a68 for its bound.
+- Release 1.1's extra DRC rules ran on run 20's GDS of both revisions, which run 21's clean
+  build reproduced apart from date stamps, not on run 21's own files.
+- A stricter copy of the kit's antenna deck (a probe outside the build, `runs/21_release_1_1.rst`)
+  marks one net of release 1.1 at a cumulative ratio of 200.13 against 200 on Metal3; sign-off
+  and the flow's antenna check pass it.
 - Release 1.1's base sits at 50.4% utilization against the 53% planned: the new tree and the
   repairs take about 120,500 um2 less cell area than release 1.0 on the outline fixed at the
   freeze (the project's check allows 50 to 56%, the floorplan check 45 to 56%).
@@ -207,11 +205,12 @@ is outside the build and runs at commit 254d024 (run 18). Each ECO round's own s
 The kit's extra DRC rules are left out of both configurations (`[decks] extra_rules
 = false`), as a release run of over 10,000 cells does, because they took most of
 run 06's 4.7-hour sign-off run. `make drc-extra` runs them once on the closed base
-(`signoff/foyle_det_drc_extra.toml`, `--only drc`). On the closed base, byte for byte the
-database that run 14 rebuilt, it passed with no marker in 3 h 26 min, most of it one
-single-threaded rule group (`runs/14_drc_extra.txt`; an earlier run was stopped
-unfinished after two hours, `runs/11_drc_extra.txt`). The ECO revision was not run with
-the extra rules.
+(`signoff/foyle_det_drc_extra.toml`, `--only drc`), and `make drc-extra-eco` on the last
+ECO round (`signoff/foyle_det_eco_drc_extra.toml`); most of their time is one
+single-threaded rule group. On release 1.1's GDS they passed with no marker in 3 h 56 min
+(base) and 4 h 08 min (115 MHz), side by side (run 21, `runs/21_drc_extra.txt`,
+`runs/21_drc_extra_eco.txt`); on release 1.0's, in 3 h 26 min (base, `runs/14_drc_extra.txt`)
+and 4 h 07 min (115 MHz, `runs/19_drc_extra_eco_1_0.txt`).
 
 The build's clock tree is release 1.1's (`CLOCK_TREE=planned`, the default):
 `flow/clock_tree.tcl` builds it from the specification's Clock tree section in place of the
