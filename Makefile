@@ -248,11 +248,14 @@ $(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_3_place_gp.odb
 ci-flow: $(RESULTS)/3_5_place_dp.odb
 	RESULTS=$(RESULTS) STAGE=3_3_place_gp openroad -exit -no_init -threads $(NUM_CORES) scripts/check_flow.tcl
 
-# Testbench, coverage and mutants on the RTL, and the unit tests
+# Testbench, coverage and mutants on the RTL, the unit tests, and the four-state run of the RTL
+# on every case, with its fault
 ci-function:
 	signoff run signoff/foyle_det.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_function
 	tests/unit/run_time_sync.sh
 	tests/unit/run_timebase_sync.sh
+	tests/fourstate/run_cases.sh --jobs 4
+	tests/fourstate/run_fault.sh
 
 # Everything that CI runs
 ci: ci-function ci-flow
@@ -260,7 +263,7 @@ ci: ci-function ci-flow
 	RESULTS=$(RESULTS) PLACED=$(RESULTS)/3_5_place_dp.odb scripts/check_floorplan_fault.sh
 	signoff run signoff/foyle_det.toml --early $(RESULTS)/3_5_place_dp.odb --out build/signoff/ci_early
 	tests/fourstate/run.sh $(RESULTS)/1_2_yosys.v
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 clean:
 	rm -rf $(RUN_DIR)/results $(RUN_DIR)/logs $(RUN_DIR)/reports $(RUN_DIR)/objects $(STAMPS)

@@ -174,7 +174,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 the RTL, the unit tests of the time-reference synchronizer and of the counter with it, the flow through
 legalized placement with the project's floorplan and scan check and
 `signoff run --early`, and the four-state Icarus simulation of the synthesized
-netlist. It took 686 seconds on a clean clone of commit 6a6d051, at lowered priority
+netlist and, elaborated by Yosys, of the RTL over every bench case, with a run that
+must fail on a copy of the RTL with one bit left unassigned (`tests/fourstate/`). It took 686 seconds on a clean clone of commit 6a6d051, at lowered priority
 beside run 15 (513 seconds on 5f402f0 alone).
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS, the
