@@ -64,7 +64,8 @@
       "+case=tref_reset",
       "+case=both_resets",
       "+case=mixed",
-      "+case=list_moves"
+      "+case=list_moves",
+      "+case=grid_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -798,6 +798,9 @@ SHORT_SINGLES = {(1, 20): 10000, (1, 60): 11000, (1, 100): 12000, (1, 140): 1300
 SHORT_PAIR = {(3, 36): 20000, (3, 39): 20500}
 EDGE_PEAKS = [((4, 63), 60000, (4, 66), 40000), ((11, 160), 59000, (11, 157), 20000)]
 EDGE_BELOW = ((9, 201), 57000, (11, 204), 35000)
+# Pick, weaker peak three delays away in its bin, stronger peak across the grid's edge
+GRID_EDGE = [((0, 100), 60000, (0, 103), 20000, (15, 103), 40000),
+             ((15, 200), 59000, (15, 203), 19000, (0, 203), 39000)]
 FULL_PICK = (7, 100)
 TIE_PICK = (9, 202)
 
@@ -874,6 +877,35 @@ def check_list_moves(expected, depth):
     assert second.pick[:2] == TIE_PICK and second.passers == 2 and second.dropped == 0
 
 
+def case_grid_edge(b):
+    b.prologue()
+
+    # Picks at bins 0 and 15, each with a weaker peak three delays away in its bin, which the
+    # re-evaluation must find again with zeros beyond the grid's edge, and a stronger peak in
+    # the bin across that edge (bin 15 above bin 0, bin 0 below bin 15), at the weaker peak's
+    # delay. A frame row beyond the edge that read the bin it wraps to would hide the weaker
+    # peak.
+    wrap = {}
+    for pick, pick_energy, peak, peak_energy, across, across_energy in GRID_EDGE:
+        wrap[pick] = pick_energy
+        wrap[peak] = peak_energy
+        wrap[across] = across_energy
+    Traffic(b, exact_scene(b, 8, wrap)).pull()
+    b.tail()
+
+
+def check_grid_edge(expected, depth):
+    (record,) = expected.windows
+    reports = [(bin_, delay, value) for delay, bin_, value in record.result.reports]
+    assert len(reports) == 3 * len(GRID_EDGE), reports
+    for pick, pick_energy, peak, peak_energy, across, across_energy in GRID_EDGE:
+        for cell, value in ((pick, pick_energy), (peak, peak_energy), (across, across_energy)):
+            assert (*cell, value) in reports, reports
+    iterations = record.result.iterations
+    assert [step.pick[:2] for step in iterations[:2]] == [edge[0] for edge in GRID_EDGE]
+    assert [step.passers for step in iterations[:2]] == [1, 1]
+
+
 CASES = {
     "workload": (case_workload, check_workload),
     "config": (case_config, check_config),
@@ -885,6 +917,7 @@ CASES = {
     "both_resets": (case_both_resets, check_both_resets),
     "mixed": (case_mixed, check_mixed),
     "list_moves": (case_list_moves, check_list_moves),
+    "grid_edge": (case_grid_edge, check_grid_edge),
 }
 
 
