@@ -52,10 +52,19 @@ Runs
        and two bins below the pick, and a full list whose first pop leaves four
        holes and whose second pick re-evaluates near ties at frame positions 4
        and 9
+   * - ``grid_edge``
+     - Picks at bins 0 and 15, each with a weaker peak three delays away in its
+       bin, which the re-evaluation must find again with zeros beyond the grid's
+       edge, and a stronger peak at the weaker peak's delay in the bin across
+       that edge (bin 15 above bin 0, bin 0 below bin 15). One window of 8 grids,
+       10,357 cycles; ``model/gen_cases.py`` writes it like the other cases, and
+       the case list of ``tests/cases/README.rst``, which is locked, does not
+       name it.
 
-The ten runs take 4.1 s together on the RTL with Verilator (``rtl_simulation_s``
-of ``signoff run signoff/foyle_det.toml --only design,bench`` on the RTL of
-a031be4).
+The ten runs without ``grid_edge`` took 4.1 s together on the RTL with Verilator
+(``rtl_simulation_s`` of ``signoff run signoff/foyle_det.toml --only design,bench``
+on the RTL of a031be4). The eleven runs took 2.8 s together in ``make
+ci-function`` on the files of commit bbc5410.
 
 Other checks
 ------------
@@ -86,7 +95,18 @@ Other checks
        clear (run 04). CI runs it on the synthesized netlist, ``make signoff`` on
        the final one. Icarus cannot compile the RTL itself (named assignment
        patterns, member selects on arrays of structures, whole-array assignments),
-       so a netlist is the default.
+       so for the RTL (``--rtl DIR``) Yosys elaborates it first with
+       ``read_slang`` and ``proc``, without optimization, and a bit that no
+       statement assigns stays x.
+   * - ``tests/fourstate/run_cases.sh``
+     - The four-state run above on the RTL over the whole of every bench case.
+       CI runs it. The two-state bench cannot see a bit that the RTL never
+       assigns, since Verilator starts it at 0.
+   * - ``tests/fourstate/run_fault.sh``
+     - Runs ``tests/fourstate/run.sh`` on a copy of the RTL whose ``det_cancel``
+       has no default for its ``pass`` vector, and passes only when that run fails
+       with an unknown control output (``out_status`` at edge 10,279 of the
+       workload). CI runs it.
    * - ``make check-floorplan-fault``
      - Shows the floorplan check failing on a mirrored bank
 
@@ -95,7 +115,9 @@ Coverage
 
 Sign-off's coverage check on commit a031be4 (CI) counts 985 of 985 lines and 319
 of 320 branches, and so does ``signoff run signoff/foyle_det.toml --only coverage``
-with the ten runs above. The branch left is ``rtl/det_cancel.sv`` line 141, the
+with the ten runs above. With the eleven runs, ``make ci-function`` on the files of
+commit bbc5410 (the RTL of d387530) counts 987 of 987 lines and 319 of 320
+branches. The branch left is ``rtl/det_cancel.sv`` line 141, the
 clamp of the window's CAP to LIST_DEPTH: the ingress rejects a CAP above
 LIST_DEPTH, so the clamp cannot act. It is kept as a guard, and not excluded.
 
@@ -104,7 +126,8 @@ Mutants
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 in control
 logic. CI runs the default draw (``make ci-function``), and other draws are run by
-hand with ``--seed``. Every figure below comes from the RTL of commit a031be4. The
+hand with ``--seed``. Every figure below comes from the RTL of commit a031be4, apart from the rows with
+eleven runs, which come from the RTL of d387530. The
 runs with ten bench runs were made with ``signoff run signoff/foyle_det.toml --only
 mutants -j 4`` (and ``--seed 2`` or ``--seed 3``), each with its own ``--out``.
 
@@ -150,6 +173,21 @@ mutants -j 4`` (and ``--seed 2`` or ``--seed 3``), each with its own ``--out``.
      - pass
    * - 3
      - Ten runs
+     - 30 of 30
+     - 20 of 20
+     - pass
+   * - default
+     - Eleven runs, with ``grid_edge`` (CI, on the files of commit bbc5410)
+     - 29 of 30
+     - 17 of 20
+     - pass
+   * - 2
+     - Eleven runs (bbc5410)
+     - 28 of 30
+     - 16 of 20
+     - pass
+   * - 3
+     - Eleven runs (bbc5410)
      - 30 of 30
      - 20 of 20
      - pass
@@ -201,6 +239,36 @@ On the frozen RTL seed 2 failed the bar over all modules with the nine runs.
    * - 3, 90
      - The clock gate of frame row b + 2, word 2, in ``det_cancel`` is inverted
      - As for 3, 30
+
+Two one-line faults outside the draws passed every check of CI at commit 92079f4.
+A test now catches each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Fault
+     - Effect
+     - Caught by
+   * - ``det_cancel.sv``: the default ``pass = '0;`` of the re-evaluation left out
+     - Frame positions 0 and 11, which no loop assigns, hold x (Yosys's
+       elaboration writes them as ``2'hx``), and through ``passed`` and
+       ``candidate`` they reach the cancellation's stall. The bench runs in two
+       states, where Verilator starts both bits at 0, and every bench run
+       passed with the fault.
+     - ``tests/fourstate/run_cases.sh``: ``out_status`` unknown at edge 10,279
+       of ``workload``, the first window's first word. ``tests/fourstate/run_fault.sh``
+       keeps this fault as its bad input.
+   * - ``det_scan.sv``: the default ``read_enable = '0;`` set to ``'1``
+     - While the scan is idle its read enables stay at 1, and the map merges
+       them with the cancellation's by an OR, so every lane reads in each of the
+       cancellation's read cycles. A frame row beyond the grid's edge, which the
+       cancellation does not read so that it returns zeros, then holds the bin
+       that it wraps to.
+     - ``grid_edge``: the report of the peak of energy 20,000 three delays from
+       the pick at bin 0, below the 40,000 of bin 15, is missing; the bench fails
+       at cycle 10,280, where that report is due and the status word comes
+       instead. Every earlier bench run passed with the fault.
 
 These survivors remain, each with the reason why no test catches it:
 
