@@ -240,8 +240,8 @@ On the frozen RTL seed 2 failed the bar over all modules with the nine runs.
      - The clock gate of frame row b + 2, word 2, in ``det_cancel`` is inverted
      - As for 3, 30
 
-Two one-line faults outside the draws passed every check of CI at commit 92079f4.
-A test now catches each:
+Two one-line faults outside the draws, which the ten other runs of the bench
+pass, are caught by these tests:
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ A test now catches each:
        elaboration writes them as ``2'hx``), and through ``passed`` and
        ``candidate`` they reach the cancellation's stall. The bench runs in two
        states, where Verilator starts both bits at 0, and every bench run
-       passed with the fault.
+       passes with the fault.
      - ``tests/fourstate/run_cases.sh``: ``out_status`` unknown at edge 10,279
        of ``workload``, the first window's first word. ``tests/fourstate/run_fault.sh``
        keeps this fault as its bad input.
@@ -268,7 +268,7 @@ A test now catches each:
      - ``grid_edge``: the report of the peak of energy 20,000 three delays from
        the pick at bin 0, below the 40,000 of bin 15, is missing; the bench fails
        at cycle 10,280, where that report is due and the status word comes
-       instead. Every earlier bench run passed with the fault.
+       instead. The ten other runs pass with the fault.
 
 These survivors remain, each with the reason why no test catches it:
 
