@@ -175,7 +175,8 @@ the RTL, the unit tests of the time-reference synchronizer and of the counter wi
 legalized placement with the project's floorplan and scan check and
 `signoff run --early`, and the four-state Icarus simulation of the synthesized
 netlist and, elaborated by Yosys, of the RTL over every bench case, with a run that
-must fail on a copy of the RTL with one bit left unassigned (`tests/fourstate/`). It took 651 seconds on a clean clone of commit 7da466a, alone (686 seconds on
+must fail on a copy of the RTL with one bit left unassigned (`tests/fourstate/`).
+It took 651 seconds on a clean clone of commit 7da466a, alone (686 seconds on
 6a6d051 at lowered priority beside run 15, before the four-state runs of the RTL).
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS, the
